@@ -42,12 +42,22 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 18.0 [get_ports ring_tdo]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_tdo]
 
-# test controls and scan chains
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+# test controls
+set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -max 20.0 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
-set_output_delay {*}$core_outside -max 18.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# scan chains
+# Chains 0 to 9 shift on core_clk, chain 10 on rx_clk and chain 11 on ring_clk.
+set core_chains {0 1 2 3 4 5 6 7 8 9}
+foreach {chains outside} [list $core_chains $core_outside 10 $rx_outside 11 $ring_outside] {
+  foreach chain $chains {
+    set_input_delay {*}$outside -max 20.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 18.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+  }
+}
 
 # RESETS
 # In shift the raw core_rst_n bypasses its synchronizers and reaches every

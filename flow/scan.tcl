@@ -3,18 +3,33 @@ set block [ord::get_db_block]
 # SYNCHRONIZERS
 # Synchronizer stages (stage_first, stage_second in both wrappers) never go on
 # a chain, so they are kept out of the swap.
-set synchronizer_flops {}
+set kept_flops {}
 foreach inst [$block getInsts] {
   if {[regexp {stage_(first|second)} [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend synchronizer_flops $inst
+    lappend kept_flops $inst
     $inst setDoNotTouch 1
+  }
+}
+
+# FIFO STORAGE
+# The FIFO's entry registers stay plain flops, tested through the FIFO like a
+# memory. Scanned, the rx_clk domain would need a second chain, and the three
+# domains would need 13 chains for the 12 scan ports.
+foreach gate [$block getInsts] {
+  if {![string match u_elastic_fifo.*u_clock_gate.u_cell [$gate getName]]} continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend kept_flops $inst
+      $inst setDoNotTouch 1
+    }
   }
 }
 
 # SCAN FLOPS
 scan_replace
 
-foreach inst $synchronizer_flops {
+foreach inst $kept_flops {
   $inst setDoNotTouch 0
 }
 

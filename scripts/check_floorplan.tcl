@@ -282,23 +282,111 @@ report_item [expr {[llength $faults] == 0}] macros \
   [format "%d macros R0 or MX, narrowest channel %.1f um, trunk %.1f um wide %.0f um west of the notch corner %s" \
     [llength $macros] $narrowest $trunk_width $trunk_centre [lrange $faults 0 5]]
 
-# SCAN FLOPS
-set plain {}
-set scan_flops 0
-set synchronizer_flops 0
-foreach inst $cells {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
-  if {[regexp $synchronizer_pattern [$inst getName]]} {
-    incr synchronizer_flops
-  } elseif {[$master findMTerm SCE] ne "NULL" && [$master findMTerm SCD] ne "NULL"} {
-    incr scan_flops
-  } else {
-    lappend plain [$inst getName]
-  }
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through buffers to the first
+# SCD, from each Q to the next SCD, and on to its scan_out port.
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
 }
-report_item [expr {[llength $plain] == 0 && $scan_flops > 0}] scan_flops \
-  "$scan_flops scan flops, $synchronizer_flops synchronizer flops left plain, [llength $plain] other plain flops [lrange $plain 0 4]"
+
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set input "NULL"
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} break
+    }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The next link from a net: the scan flops and scan_out ports that it reaches
+# through buffers and the scan_en gates.
+proc next_links {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found $inst
+      } elseif {[is_buffer $inst] || ([string match scan_*_gate_* [$inst getName]] && $pin eq "A")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk rx_clk ring_clk}
+set chained [dict create]
+set faults {}
+set lengths {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend faults "scan_in\[$chain\] missing"
+    continue
+  }
+  set links [next_links [$port getNet]]
+  set length 0
+  set clocks {}
+  set synchronizers 0
+  while {[llength $links] == 1 && [lindex $links 0] ne "scan_out\[$chain\]" && $length <= 1001} {
+    set flop [lindex $links 0]
+    if {[dict exists $chained $flop]} {
+      lappend faults "chain $chain meets [$flop getName] twice"
+      break
+    }
+    dict set chained $flop $chain
+    incr length
+    if {[regexp $synchronizer_pattern [$flop getName]]} { incr synchronizers }
+    set clock [clock_port [[$flop findITerm CLK] getNet]]
+    if {$clock ni $clocks} { lappend clocks $clock }
+    set output [[$flop findITerm Q] getNet]
+    set links [expr {$output eq "NULL" ? {} : [next_links $output]}]
+  }
+  if {$links ne [list "scan_out\[$chain\]"]} {
+    lappend faults "chain $chain stops after $length flops at [llength $links] links"
+  }
+  if {$length > 1000} { lappend faults "chain $chain holds over 1000 flops" }
+  if {$clocks ne [list [lindex $chain_clocks $chain]]} { lappend faults "chain $chain on clocks $clocks" }
+  if {$synchronizers > 0} { lappend faults "chain $chain holds $synchronizers synchronizer flops" }
+  dict lappend lengths [lindex $chain_clocks $chain] $length
+}
+
+set unchained 0
+foreach inst $cells {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst]} { incr unchained }
+}
+if {$unchained > 0} { lappend faults "$unchained scan flops on no chain" }
+set summary {}
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > 2} { lappend faults "$clock chains differ by $spread flops" }
+  lappend summary "$clock [join $counts /]"
+}
+report_item [expr {[llength $faults] == 0}] scan_chains \
+  "[dict size $chained] flops on [llength $chain_clocks] chains ([join $summary {, }]) [lrange $faults 0 5]"
 
 # ROUTING LAYERS
 set top_name [dict get $settings MAX_ROUTING_LAYER]

@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/$(FLOW_VARIANT)
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-case picture bench signoff-function signoff-early ci
+.PHONY: synth floorplan place cts route gds views check-floorplan check-floorplan-final check-floorplan-case picture bench signoff-function signoff-early ci
 
 # FLOW
 synth:
@@ -22,20 +22,34 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
 # FLOORPLAN CHECK
+check-floorplan-final:
+	PLACED_DB=$(FINAL_ODB) FLOW_SETTINGS=flow/config.mk \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
 check-floorplan: place
 	PLACED_DB=$(PLACED_DB) FLOW_SETTINGS=flow/config.mk \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# The case must make the check fail on the two items that it breaks.
-CASE_DB = $(FLOW_WORK)/cases/macro_turned.odb
+# The case must make the check fail on the three items that it breaks.
+CASE_DB = $(FLOW_WORK)/cases/bad_floorplan.odb
 check-floorplan-case: place
 	mkdir -p $(dir $(CASE_DB))
-	PLACED_DB=$(PLACED_DB) CASE_DB=$(CASE_DB) openroad -no_init -no_splash -exit tests/cases/macro_turned.tcl
+	PLACED_DB=$(PLACED_DB) CASE_DB=$(CASE_DB) openroad -no_init -no_splash -exit tests/cases/bad_floorplan.tcl
 	PLACED_DB=$(CASE_DB) FLOW_SETTINGS=flow/config.mk openroad -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl > $(CASE_DB:.odb=.log); test $$? -ne 0
 	grep "^FAIL macros" $(CASE_DB:.odb=.log)
 	grep "^FAIL pin_sides" $(CASE_DB:.odb=.log)
+	grep "^FAIL scan_chains" $(CASE_DB:.odb=.log)
 
 # PICTURE
 # The committed doc/placement.png comes from this target.
@@ -47,6 +61,9 @@ picture: place
 
 # MODEL
 include model/model.mk
+
+# OWN CHECKS
+include scripts/four_state.mk
 
 # BENCH
 SIGNOFF_CONFIG = signoff/wadebridge_bert.toml
@@ -62,6 +79,30 @@ signoff-function:
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist and SPEF of the final layout, a timing model per
+# corner and the resolved constraints per mode, under build/views.
+VIEWS_DIR = build/views
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEW = $(FLOW_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+VIEW_RUN = FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_DIR=$(VIEWS_DIR) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl
+
+views: gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=abstract $(VIEW_RUN)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/wadebridge_bert.gds
+	cp $(FINAL_SPEF) $(VIEWS_DIR)/wadebridge_bert.spef
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  VIEW=timing CORNER=$$corner VIEW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_VIEW)" $(VIEW_RUN) || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW=sdc MODE=$$mode VIEW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_VIEW)" $(VIEW_RUN) || exit 1; \
+	done
 
 # CI
 ci: signoff-function check-floorplan check-floorplan-case signoff-early

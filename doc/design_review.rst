@@ -151,3 +151,32 @@ Found by the models
      - medium
      - Two flags per stream, relock next and relock after.
      - ``relock`` (failures on all 256 streams at every spacing)
+
+Found in the first full pass
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - Full scan with chains inside one domain and at most 1,000 flops: 9,216 ``core_clk`` flops need ten chains, 1,897 ``rx_clk`` flops two and 167 ``ring_clk`` flops one, 13 chains for 12 ports.
+     - medium
+     - The FIFO's six entries (1,614 flops) stay plain flops, tested through the FIFO like a memory, so ``rx_clk`` needs one chain. Chains 0 to 9 are ``core_clk``, 10 ``rx_clk``, 11 ``ring_clk``.
+     - ``make check-floorplan`` (``scan_chains``), scan flush in ``make signoff``
+   * - A trunk of six ``clkbuf_16`` brings the gates' clock pins to 2.28 ns at ss, not 1.2 ns, and the checker's tree adds 2.6 ns below its gate, so ``core_clk`` insertion is 5.4 ns against 3.5 ns.
+     - high
+     - The trunk is four ``clkinv_16``, which gives 1.23 ns at the gates. The tree builder's five levels below the checker gate remain, so insertion stays above 3.5 ns and is listed as a miss.
+     - clock report in ``make signoff``, ``runs/clock_tree.rst``
+   * - The tree builder balances each gated net alone. The ungated branch ends 1.5 ns before the checker's leaves, and the SRAM clock pins of the macro branch spread over 0.78 ns.
+     - high
+     - Clock buffers at each branch's root bring its latest sink up to the latest branch's, and each early SRAM clock pin gets its own pad buffers.
+     - clock report in ``make signoff``
+   * - ``scan_en`` reaches 9,700 scan flops and is constant in both modes, so the flow's repair left it as one net driven by a single buffer.
+     - medium
+     - The net is buffered after stitching with its case analysis lifted.
+     - sign-off ``electrical``
+

@@ -305,6 +305,33 @@ In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 25 MHz, c
 Chains stay inside one clock domain, balanced at no more than 1,000 flops each.
 Synchronizer stages are not on chains.
 
+Scan chains
+-----------
+
+Scan flops replace the plain flops at the floorplan, and the chains are stitched after placement by ``flow/scan_stitch.tcl``.
+Each domain's flops are walked in horizontal strips of 40 um, west to east and back, and the walk is cut into equal chains, so each chain covers one band of the block.
+The stitch script writes the chain list (chain, clock, position, instance) beside the placed database as ``scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 9
+     - ``core_clk``, through the four regional gates and the ungated branch
+     - 921 or 922
+   * - 10
+     - ``rx_clk``
+     - 283
+   * - 11
+     - ``ring_clk``
+     - 167
+
+Full scan would need 13 chains for the 12 ports: 9,216 ``core_clk`` flops need ten chains, 1,897 ``rx_clk`` flops two, and 167 ``ring_clk`` flops one.
+The FIFO's six entries (1,614 flops behind the entry gates) therefore stay plain flops, tested through the FIFO like a memory, and ``rx_clk`` needs one chain.
+Each chain's ends are gated by ``scan_en``: ``scan_in`` reaches the first flop through an AND gate, and the last flop reaches ``scan_out`` through another, so the chains are constant in functional operation and ``scan_out`` stays at 0 there.
+
 Clock gating
 ------------
 
@@ -333,6 +360,16 @@ Each gate's enable is registered beside the gate on the ungated branch, one cycl
 A gate closes only when its region has drained, so ``tx_valid`` is low, every write-back has reached its macro, and the FIFO is empty whenever a region stops.
 Only the reset synchronizers, the crossing synchronizers, the gate-enable registers, the ring handshake's core side and the generator's first two request stages stay ungated, on a fifth branch from the hub that is balanced to the gated leaves.
 The request stages must see every request, so that a request for a disabled channel or a frame left open never holds the generator's gate open and no request is lost while the gate opens.
+
+Clock trunk and trees
+---------------------
+
+``core_clk`` runs from its pin in the trunk channel north and then east to the hub, 60 um southwest of the core's notch corner, through four ``clkinv_16`` placed by ``flow/clock_trunk.tcl`` about 365 um apart.
+An inverter stage costs about 0.14 ns at ss, against 0.3 ns for a ``clkbuf_16``, so four of them bring the gates' clock pins to the planned 1.2 ns.
+The four gates stand in a column at the hub with their enable registers beside them, and a ``clkbuf_16`` at the hub drives the ungated branch.
+The tree builder then makes one tree for each gated net, for the ungated branch, for ``rx_clk`` and each FIFO entry gate's net, and for ``ring_clk``, and leaves the trunk alone.
+Sinks are clustered up to 40 within 120 um, which saves a level in the two large trees.
+Because each listed net is balanced alone, ``flow/clock_repair.tcl`` then puts ``clkbuf_8`` stages at the root of every ``core_clk`` branch whose middle arrival lies more than 0.08 ns before the latest branch's, and only then are setup and hold repaired.
 
 Floorplan
 ---------

@@ -11,7 +11,8 @@ export SDC_FILE = constraints/func.sdc
 SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB = $(WORK_HOME)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+SRAM_LEF = $(WORK_HOME)/views/$(SRAM_NAME).lef
+export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
@@ -21,6 +22,13 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's LEF gives its pins no antenna area, so the router would not see the
+# gates that the nets reach. The flow reads a copy that gives each input pin
+# 0.06 um2 of gate, so long nets into the macro get diodes.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # CORNERS
 STANDARD_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -57,3 +65,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# CLOCK TREE
+# The trunk and the regional gates are placed by script ahead of the tree
+# builder, and setup and hold are repaired once the tree has been balanced.
+export PRE_CTS_TCL = flow/clock_trunk.tcl
+export POST_CTS_TCL = flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/route_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,33 @@
+set view $::env(VIEW)
+set out $::env(VIEWS_DIR)
+read_db $::env(FINAL_ODB)
+
+# ABSTRACT AND NETLIST
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $out/wadebridge_bert.lef
+  write_verilog -remove_cells [find_physical_only_masters] $out/wadebridge_bert.v
+  exit
+}
+
+foreach library $::env(VIEW_LIBS) { read_liberty $library }
+read_spef $::env(FINAL_SPEF)
+set ::clock_tree_built 1
+
+# CONSTRAINTS PER MODE
+# Each mode's constraints are written out resolved, with the clock arrivals
+# of this layout in place of the procedures that found them.
+if {$view eq "sdc"} {
+  read_sdc constraints/$::env(MODE).sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/wadebridge_bert_$::env(MODE).sdc
+  exit
+}
+
+# TIMING MODEL PER CORNER
+# The model is written from the functional constraints with no driving cell on
+# the inputs, because the model would otherwise count the clock port's driver
+# into every arc and the chip's own driver a second time.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_drive 0 [all_inputs]
+write_timing_model -library_name wadebridge_bert_$::env(CORNER) $out/wadebridge_bert_$::env(CORNER).lib

@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/$(FLOW_VARIANT)
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place cts route gds views check-floorplan check-floorplan-final check-floorplan-case picture bench signoff-function signoff-early ci
+.PHONY: synth floorplan place cts route gds views signoff check-floorplan check-floorplan-final check-floorplan-case picture bench signoff-function signoff-early ci
 
 # FLOW
 synth:
@@ -52,18 +52,20 @@ check-floorplan-case: place
 	grep "^FAIL scan_chains" $(CASE_DB:.odb=.log)
 
 # PICTURE
-# The committed doc/placement.png comes from this target.
-PICTURE_SHAPES = $(FLOW_WORK)/placement_shapes.txt
+# The committed doc/layout.png comes from this target, on the final layout.
+PICTURE_SHAPES = $(FLOW_WORK)/layout_shapes.txt
 
-picture: place
-	PLACED_DB=$(PLACED_DB) SHAPES=$(PICTURE_SHAPES) openroad -no_init -no_splash -exit scripts/layout_shapes.tcl
-	python3 scripts/layout_picture.py $(PICTURE_SHAPES) doc/placement.png
+picture: gds
+	PLACED_DB=$(FINAL_ODB) SHAPES=$(PICTURE_SHAPES) openroad -no_init -no_splash -exit scripts/layout_shapes.tcl
+	python3 scripts/layout_picture.py $(PICTURE_SHAPES) doc/layout.png
 
 # MODEL
 include model/model.mk
 
 # OWN CHECKS
 include scripts/four_state.mk
+include scripts/clock_report.mk
+include scripts/idle_power.mk
 
 # BENCH
 SIGNOFF_CONFIG = signoff/wadebridge_bert.toml
@@ -103,6 +105,13 @@ views: gds
 	for mode in func shift; do \
 	  VIEW=sdc MODE=$$mode VIEW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_VIEW)" $(VIEW_RUN) || exit 1; \
 	done
+
+# FULL SIGN-OFF
+# Rebuilds the layout and the views, runs every sign-off check in both modes
+# at ss, tt and ff, then the own checks and their bad cases, and writes
+# runs/signoff_result.rst. Every step runs even after a failure.
+signoff: views
+	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
 # CI
 ci: signoff-function check-floorplan check-floorplan-case signoff-early

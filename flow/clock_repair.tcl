@@ -4,6 +4,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HUB
+# The tree builder moves each listed net's driver to the middle of its sinks,
+# which takes the regional gates and the ungated root away from the hub. They
+# go back to the places that flow/clock_trunk.tcl gave them, beside their
+# enable registers, before the branches are measured.
+foreach {name x y} $::clock_hub_places {
+  set inst [$block findInst $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
 # BRANCH SINKS
 # Register and SRAM clock pins below a net, through the tree's buffers.
 proc branch_sinks {net} {
@@ -40,7 +52,7 @@ proc branch_range {net} {
 
 # A clock buffer goes between a net's driver and the given loads.
 proc insert_clock_buffer {block net loads master name} {
-  set tree [odb::dbNet_create $block $name]
+  set tree [odb::dbNet_create $block ${name}_clock]
   $tree setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

@@ -53,7 +53,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   }
   set inverter [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
   [$inverter findITerm A] connect $driven
-  set driven [odb::dbNet_create $block "clock_trunk_$stage"]
+  set driven [odb::dbNet_create $block "core_clk_trunk_$stage"]
   [$inverter findITerm Y] connect $driven
   place_at $block $inverter $x $y
   $inverter setDoNotTouch 1
@@ -88,6 +88,13 @@ $ungated_net setSigType CLOCK
 foreach iterm $ungated_sinks { $iterm connect $ungated_net }
 place_at $block $ungated_root [expr {$hub_x - 12.0}] $hub_y
 $ungated_root setDoNotTouch 1
+
+# The tree builder moves these drivers, so their places are kept for
+# flow/clock_repair.tcl.
+set ::clock_hub_places {}
+foreach inst [concat $gates [list $ungated_root]] {
+  lappend ::clock_hub_places [$inst getName] {*}[$inst getLocation]
+}
 
 # FIFO ENTRY CLOCKS
 # The entry gates' nets get plain names, so the tree builder can be given them.

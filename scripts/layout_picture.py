@@ -1,4 +1,3 @@
-"""Draws a placed block from scripts/layout_shapes.tcl's text as a small PNG."""
 import struct
 import sys
 import zlib
@@ -8,10 +7,11 @@ BACKGROUND = (255, 255, 255)
 CORE = (236, 236, 236)
 MACRO = (150, 180, 215)
 PIN = (200, 30, 30)
+CLOCK = (20, 140, 40)
 
 
 def read_shapes(path):
-    outline, macros, cells, pins = [], [], [], []
+    outline, macros, cells, pins, clocks = [], [], [], [], []
     with open(path) as handle:
         for line in handle:
             kind, *values = line.split()
@@ -24,11 +24,13 @@ def read_shapes(path):
                 cells.append(numbers)
             elif kind == "pin":
                 pins.append(numbers)
+            elif kind == "clock":
+                clocks.append(numbers)
             else:
                 raise ValueError(f"unknown shape line: {line.strip()}")
     if not outline:
         raise ValueError("no outline in the shapes file")
-    return outline, macros, cells, pins
+    return outline, macros, cells, pins, clocks
 
 
 def inside(polygon, x, y):
@@ -39,7 +41,7 @@ def inside(polygon, x, y):
     return crossings
 
 
-def draw(outline, macros, cells, pins):
+def draw(outline, macros, cells, pins, clocks):
     width = max(x for x, _ in outline)
     height = max(y for _, y in outline)
     scale = (SIZE - 1) / max(width, height)
@@ -70,6 +72,15 @@ def draw(outline, macros, cells, pins):
         row = min(SIZE - 1, SIZE - 1 - int(y * scale))
         column = min(SIZE - 1, int(x * scale))
         image[row][column] = PIN
+
+    # trunk inverters and regional gates as small squares
+    for x, y in clocks:
+        row = min(SIZE - 1, SIZE - 1 - int(y * scale))
+        column = min(SIZE - 1, int(x * scale))
+        for dy in range(-2, 3):
+            for dx in range(-2, 3):
+                if 0 <= row + dy < SIZE and 0 <= column + dx < SIZE:
+                    image[row + dy][column + dx] = CLOCK
     return image
 
 

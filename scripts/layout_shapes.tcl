@@ -1,5 +1,3 @@
-# Writes the outline, macros, cell centres and pins of a placed database as
-# plain text, for scripts/layout_picture.py.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -18,7 +16,9 @@ puts $out "outline $outline"
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[string match clock_trunk_* [$inst getName]] || [string match u_gate_*.u_cell [$inst getName]]} {
+    puts $out "clock [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"
+  } elseif {[$master isBlock]} {
     puts $out "macro [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
   } elseif {[$master getType] eq "CORE" && [$inst isPlaced]} {
     puts $out "cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"

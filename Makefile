@@ -66,6 +66,7 @@ include model/model.mk
 include scripts/four_state.mk
 include scripts/clock_report.mk
 include scripts/idle_power.mk
+include scripts/scan_flush.mk
 
 # BENCH
 SIGNOFF_CONFIG = signoff/wadebridge_bert.toml

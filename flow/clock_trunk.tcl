@@ -41,6 +41,7 @@ set north_length [expr {$hub_y - $core_bottom}]
 set trunk_length [expr {$north_length + abs($hub_x - $pin_x)}]
 set stages [expr {2 * int(ceil($trunk_length / $trunk_pitch / 2.0))}]
 set driven $core_net
+set trunk_cells {}
 foreach iterm [$core_net getITerms] { $iterm disconnect }
 for {set stage 0} {$stage < $stages} {incr stage} {
   set distance [expr {$trunk_length * ($stage + 1) / $stages}]
@@ -56,7 +57,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set driven [odb::dbNet_create $block "core_clk_trunk_$stage"]
   [$inverter findITerm Y] connect $driven
   place_at $block $inverter $x $y
-  $inverter setDoNotTouch 1
+  lappend trunk_cells $inverter
 }
 set hub_net $driven
 $hub_net setSigType CLOCK
@@ -87,7 +88,12 @@ set ungated_net [odb::dbNet_create $block core_clk_ungated]
 $ungated_net setSigType CLOCK
 foreach iterm $ungated_sinks { $iterm connect $ungated_net }
 place_at $block $ungated_root [expr {$hub_x - 12.0}] $hub_y
-$ungated_root setDoNotTouch 1
+lappend trunk_cells $ungated_root
+
+# The trunk is kept from repair, and a later global_connect skips cells that
+# are kept, so their supplies are joined here.
+global_connect
+foreach inst $trunk_cells { $inst setDoNotTouch 1 }
 
 # The tree builder moves these drivers, so their places are kept for
 # flow/clock_repair.tcl.
@@ -109,15 +115,16 @@ if {[llength $fifo_nets] != 6} { error "found [llength $fifo_nets] FIFO entry ga
 
 # TREE NETS
 # The tree builder makes one tree per listed net and leaves the trunk alone.
-# Clusters of up to 40 sinks within 120 um save a level in the large gated
-# trees, whose levels cost about 0.45 ns each at ss.
+# Its own sink clusters keep the leaves' slew near 0.1 ns at ss, where larger
+# clusters of 40 saved no level and broke the 150 ps clock slew limit at tt.
+# Long wires, such as the SRAM clock nets across the die, get a buffer every
+# 400 um, since one clkbuf_16 otherwise drove 1.08 pF there.
 set gated_nets {}
 foreach gate $gates { lappend gated_nets [[[$gate findITerm GCLK] getNet] getName] }
 set tree_nets [concat $gated_nets core_clk_ungated rx_clk $fifo_nets ring_clk]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_size 40 -sink_clustering_max_diameter 120 \
-  -clk_nets [join $tree_nets " "]]
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -distance_between_buffers 400 -clk_nets [join $tree_nets " "]]
 puts "clock trunk: $stages stages, hub at ($hub_x, $hub_y), [llength $ungated_sinks] ungated sinks"
 puts "clock tree nets: $tree_nets"
 

@@ -76,7 +76,15 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
+# Repairs after global routing aim 30% inside the slew and load limits,
+# because antenna diodes and detailed wires add load afterwards.
 export PRE_GLOBAL_ROUTE_TCL = flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = flow/final_setup.tcl

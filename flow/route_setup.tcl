@@ -1,10 +1,11 @@
 source flow/padding.tcl
 
 # ROUTING RESOURCES
-# Lower layers keep room for pin access, since the cells' pins and rails
-# crowd met1 and met2. met3 and met4 carry the buses through the channels
-# beside the macros, and the tree's wires on the free tracks.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
+# The cells' pins and rails crowd met1 and met2. With 0.45 and 0.35 there, the
+# global router left met3 and met4 at 16% and 14% of their tracks and the
+# detailed router began from 7,600 shorts on met1, so less of met1 and met2 is
+# offered to the global router and the long nets move up.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15

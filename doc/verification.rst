@@ -69,6 +69,36 @@ Models
 ``make model`` checks the frame classes and the checker's read-modify-write pipeline in Murphi, and ``make model-fault`` shows each model failing on a broken rule.
 What the models found is in ``doc/design_review.rst``.
 
+Own checks beside sign-off
+--------------------------
+
+``make signoff`` runs these after the layout is built, each with a bad input of the project's own that must make it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what passes
+     - bad input
+   * - ``make four-state``
+     - An Icarus run from all-X RTL, with the kit's cell and SRAM models read in place, in which no control output (``tx_valid``, ``tx_sof``, ``tx_eof``, ``tx_chan``, ``tx_bytes``, ``ring_tdo``, ``scan_out``) is X or Z after power-up or after each reset alone in traffic. ``tx_data`` is checked only while ``tx_valid`` is 1.
+     - ``tests/cases/four_state_unreset.sed`` holds the ring shift register through reset, so ``ring_tdo`` is X after power-up.
+   * - ``make scan-flush``
+     - In ``shift``, a marked 0011 pattern goes through all twelve chains of the final netlist at once, and each returns it uninverted after exactly its length from the chain list.
+     - ``tests/cases/scan_broken_link.tcl`` feeds one flop of chain 3 from two places back.
+   * - ``make clock-report``
+     - Insertion and skew over every flop and SRAM clock pin of ``core_clk`` and ``rx_clk`` and of each region, and each regional gate's clock pin against 1.2 ns, from the sign-off extraction, one corner a session. Insertion and skew are judged at every corner, gate latencies at ss.
+     - ``tests/cases/clock_late_leaf.tcl`` puts three delay cells in front of one checker flop's clock pin.
+   * - ``make idle-power``
+     - The ``workload`` and ``idle`` bench runs are simulated on the final netlist and their windows read into OpenSTA at tt, and idle standard-cell power is at most 15% of the workload's. SRAM power is left out, and its figures rest on the macro's typical view.
+     - ``tests/cases/idle_gates_open.tcl`` ties the four regional gates' test pins high in the idle run.
+   * - ``make check-floorplan-final``
+     - Utilization over the L, keep-outs, pin sides, macro orientation and channels, the twelve scan chains traced through the netlist, and the routing layers, on the final database.
+     - ``tests/cases/bad_floorplan.tcl`` turns a macro, moves a pin and cuts a chain.
+
+The scan flush is zero-delay, so shift hold rests on the sign-off timing of the ``shift`` mode.
+The idle run's receive bus carries random data with ``rx_valid`` low, which ``rx_capture`` still registers, so the idle figure is higher than with a quiet bus.
+
 Gaps
 ----
 

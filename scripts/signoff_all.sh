@@ -10,26 +10,34 @@ step() {
   local name=$1
   shift
   echo "== $name: $*"
-  if "$@" > $out/$name.log 2>&1; then
+  local status=0
+  "$@" > $out/$name.log 2>&1 || status=1
+  if [ $status -eq 0 ]; then
     echo "$name: passed"
   else
     echo "$name: FAILED (see $out/$name.log)"
     failed+=("$name")
   fi
   tail -n 3 $out/$name.log
+  return $status
 }
 
 # SIGN-OFF
-# OPEN (every miss on the pending list) exits 0, FAIL exits 1.
-step signoff signoff run signoff/wadebridge_bert.toml -j $threads --record --out $out/full
+# OPEN (every miss on the pending list) exits 0, FAIL exits 1. The checks that
+# need no sign-off output run beside it, and the clock report and the idle
+# power read its extracted parasitics afterwards.
+step signoff signoff run signoff/wadebridge_bert.toml -j $threads --record --out $out/full &
+signoff_job=$!
 
 # OWN CHECKS AND THEIR BAD CASES
-step floorplan make --no-print-directory check-floorplan-final NUM_CORES=$threads
-step floorplan-case make --no-print-directory check-floorplan-case NUM_CORES=$threads
+step floorplan make --no-print-directory check-floorplan-final NUM_CORES=2
+step floorplan-case make --no-print-directory check-floorplan-case NUM_CORES=2
 step four-state make --no-print-directory four-state
 step four-state-case make --no-print-directory four-state-case
 step scan-flush make --no-print-directory scan-flush
 step scan-flush-case make --no-print-directory scan-flush-case
+
+wait $signoff_job || failed+=("signoff")
 step clock-report make --no-print-directory clock-report
 step clock-report-case make --no-print-directory clock-report-case
 step idle-power make --no-print-directory idle-power

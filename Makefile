@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/$(FLOW_VARIANT)
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place cts route gds views signoff check-floorplan check-floorplan-final check-floorplan-case picture bench signoff-function signoff-early ci
+.PHONY: synth floorplan place cts route gds eco views signoff check-floorplan check-floorplan-final check-floorplan-case picture bench signoff-function signoff-early ci
 
 # FLOW
 synth:
@@ -83,6 +83,28 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
+# ECO
+# The last slew, load, setup and hold misses of the routed design are repaired
+# on its database (flow/eco.tcl), and the flow's own fill, final report and GDS
+# steps then run on the result as the variant eco. Its detailed routing does
+# not finish yet (runs/eco_first.rst), so make signoff still takes the flow's
+# own final database.
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/eco
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
+	FILE_LIST=$(FILE_LIST) NUM_CORES=$(NUM_CORES)
+
+eco: gds
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_DIR=$(ECO_RESULTS) \
+	  SRAM_LIB=$(SRAM_VIEW) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist and SPEF of the final layout, a timing model per
 # corner and the resolved constraints per mode, under build/views.
@@ -108,10 +130,10 @@ views: gds
 	done
 
 # FULL SIGN-OFF
-# Rebuilds the layout and the views, runs every sign-off check in both modes
-# at ss, tt and ff, then the own checks and their bad cases, and writes
+# Rebuilds the layout, runs every sign-off check in both modes at ss, tt and
+# ff, writes the views, runs the own checks and their bad cases, and writes
 # runs/signoff_result.rst. Every step runs even after a failure.
-signoff: views
+signoff: gds
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
 # CI

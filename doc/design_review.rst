@@ -180,3 +180,49 @@ Found in the first full pass
      - The net is buffered after stitching with its case analysis lifted.
      - sign-off ``electrical``
 
+Status after the second full pass
+---------------------------------
+
+Bench runs passed in ``make signoff`` on ``e30fe55`` (all eleven on the RTL, and on both netlists in ``gatesim``), and the reports are those of that run.
+``make model`` was not run again, and last passed on ``6944d13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - covered by
+     - result
+   * - First review: context selection, PRBS forwarding, start beat, prefetch, clearing seed, ring replay, errored relock seed, first payload beat
+     - ``rotation``, ``workload``, ``errors``, ``lengths``, ``resets``, the checker assertion
+     - passed
+   * - First review: gate-enable registers clocked early
+     - clock report over all ``core_clk`` sinks, gating checks in sign-off ``slack``
+     - missed: skew 0.89 ns at ss against 0.6 ns; gating checks passed
+   * - First review: five macros in the south row
+     - ``scripts/check_floorplan.tcl``, global routing
+     - passed: macros item, no overflow
+   * - First review: planned cells
+     - sign-off ``size``
+     - passed: 45,231 cells
+   * - Second review, all six rows
+     - ``ring``, ``resets``, ``errors``, ``idle``, ``classes``
+     - passed
+   * - Found while writing the bench, both rows
+     - ``classes``, ``errors``
+     - passed
+   * - Found by the models, all five rows
+     - ``rotation``, ``classes``, ``errors``, ``relock``; ``make model`` and ``make model-findings`` on ``6944d13``
+     - passed
+   * - First full pass: 13 chains for 12 ports
+     - ``make check-floorplan`` (``scan_chains``), ``make scan-flush``
+     - passed
+   * - First full pass: trunk latency
+     - clock report
+     - missed: gates' clock pins at 0.91 ns against 1.2 +/- 0.25 ns, ``core_clk`` insertion 4.53 ns against 3.5 ns
+   * - First full pass: branch balance
+     - clock report
+     - missed: skew 0.89 ns at ss, with the balance made on placement estimates
+   * - First full pass: ``scan_en`` on one buffer
+     - sign-off ``electrical``
+     - passed for ``scan_en``; ``test_mode``, also constant in both modes, has the same fault (2.1 ns at the gates' test pins at ss) and is listed with the other misses in ``signoff/pending``
+

@@ -409,6 +409,37 @@ The receive pins lie along the notch's lower edge and the transmit pins along it
 The power grid has met1 rails under every row, met4 stripes, and met5 straps that carry power only and form the block's supply pins.
 Signals use met1 to met4.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``f462a80``, the last change to ``rtl/``.
+The first full pass called for no RTL change: both modes met setup and hold at every corner, and the bench reaches 98.9% of lines and 97.8% of branches, which ``make ci`` checks on every landing.
+Any later RTL change needs a reason from a report, a review or a failing test.
+
+The routed cell area of the second full pass (``make signoff``, runs/signoff_result.rst) is 668,676 um\ :sup:`2` of cells and taps, clock tree, repair buffers and antenna diodes included, with 1,716,413 um\ :sup:`2` of macros.
+That is 49.5% of the present L's core.
+At the planned 46% the core must cover 5.185 mm\ :sup:`2`.
+With the same margins from die to core (10.12 um at the sides, 10.88 um at top and bottom) and the notch a quarter of the box, the box side is 2,661.12 um, a whole number of row pitches from the present one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corners (um), counterclockwise from the origin
+     - area (um\ :sup:`2`)
+   * - die
+     - (0, 0), (2661.12, 0), (2661.12, 1330.56), (1330.56, 1330.56), (1330.56, 2661.12), (0, 2661.12)
+     - 5,311,169.74
+   * - core
+     - (10.12, 10.88), (2651.00, 10.88), (2651.00, 1319.68), (1320.44, 1319.68), (1320.44, 2650.24), (10.12, 2650.24)
+     - 5,199,843
+   * - utilization
+     -
+     - 45.9%
+
+The flow still builds the first outline (a box of 2,563.2 um), on which the routed design fills 49.5%.
+The frozen outline replaces it in ``flow/config.mk`` at the next pass, and the floorplan check's utilization item stays on the pending list until then.
+
 Elastic FIFO depth
 ------------------
 

@@ -3,9 +3,20 @@ set out $::env(VIEWS_DIR)
 read_db $::env(FINAL_ODB)
 
 # ABSTRACT AND NETLIST
+# Cells with no signal pin (taps, fill, decaps) stay out of the netlist.
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/wadebridge_bert.lef
-  write_verilog -remove_cells [find_physical_only_masters] $out/wadebridge_bert.v
+  set physical_only {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+      }
+      if {$signals == 0} { lappend physical_only [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical_only $out/wadebridge_bert.v
   exit
 }
 

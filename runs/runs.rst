@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below is the full-size ``wadebridge_bert`` (``CHANNELS`` = 12) unless it says otherwise.
-Timing is at ss (1.60 V, 100 C) with 5% OCV and the specification's uncertainties, with placement parasitics.
+Timing is at ss (1.60 V, 100 C) with 5% OCV and the specification's uncertainties, with placement parasitics up to placement and the sign-off extraction once routed (hold at ff).
 Utilization is counted over the L's core area, as ``make check-floorplan`` reports it.
 Columns that a run did not reach are empty.
 
@@ -69,3 +69,44 @@ Columns that a run did not reach are empty.
      -
      - 47.9%
      - ``place_repair.rst``
+   * - ``make ci`` on a clean clone with the scan chains stitched, 8 threads beside a routing run, 33 minutes
+     - ``e30fe55``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 47.8%
+     -
+   * - first routed pass, scratch sign-off
+     - ``026ae34`` and the final step's fix
+     - GDS, sign-off
+     - +0.022
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 48.6%
+     - ``first_pass.rst``
+   * - ``make signoff``
+     - ``e30fe55``
+     - GDS, sign-off
+     - -0.202
+     - -3.04
+     - -0.0001
+     - 0
+     - 0
+     - 49.5%
+     - ``second_pass.rst``, ``signoff_result.rst``, ``worst_paths.rst``
+   * - ECO on the routed database
+     - working copy after ``e30fe55``
+     - detailed routing
+     - +0.017 (extraction before routing)
+     -
+     - +0.032
+     -
+     -
+     -
+     - ``eco_first.rst``
+

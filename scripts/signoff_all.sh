@@ -29,6 +29,9 @@ step() {
 step signoff signoff run signoff/wadebridge_bert.toml -j $threads --record --out $out/full &
 signoff_job=$!
 
+# HAND-OFF VIEWS
+step views make --no-print-directory views NUM_CORES=2
+
 # OWN CHECKS AND THEIR BAD CASES
 step floorplan make --no-print-directory check-floorplan-final NUM_CORES=2
 step floorplan-case make --no-print-directory check-floorplan-case NUM_CORES=2

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 OWN_STEPS = [
+    ("views", "hand-off views"),
     ("floorplan", "floorplan, utilization over the L and scan chains on the routed database"),
     ("floorplan-case", "bad floorplan case fails"),
     ("four-state", "four-state simulation after each reset"),

@@ -1,0 +1,22 @@
+ECO on the routed database
+==========================
+
+``flow/eco.tcl`` repairs the last misses of the routed design (``make signoff`` on ``e30fe55``) on its own database, before density fill.
+It extracts the layout with the kit's maximum and minimum OpenRCX rules for the slow and fast corners, as sign-off does, and its timing before the repair matched sign-off's: setup -0.20 ns at ss, hold -0.00 ns at ff.
+Every placed cell is locked, so only added and resized cells are legalized, and only the nets on their pins are routed again.
+
+The repair itself worked on the first try::
+
+   repair_design:   25 resized, 34 buffers, 60 nets repaired
+   repair_timing -setup:  WNS -0.087 ns (after repair_design) to +0.017 ns, 2 gates resized, 1 pin swap
+   repair_timing -hold:   3 buffers, worst hold +0.032 ns
+   detailed_placement:    37 cells moved
+
+Its detailed routing did not finish in the first three tries.
+
+- The first stopped at once on an option that this version no longer takes (``-bottom_routing_layer``), now given by ``set_routing_layers``.
+- The second stopped while reading the routed database, with ``DRT-1010 Unsupported non-orthogonal wire`` on 95 nets, every one at an SRAM side pin (for example at x = 47.4 to 50.1 um, the west column's pins). The router had joined those off-grid pins with short diagonal segments that it cannot read back. Every net on a macro pin is now routed again with the 141 changed nets, 1,160 in all.
+- The third routed all of them, but the antenna repair that followed left diagonal wires of its own (on ``tx_data`` and other long nets) and the next detailed route stopped with ``DRT-1010`` again. The ECO now only reports antennas.
+
+The fourth try is recorded below when it has run.
+``make signoff`` does not use the ECO yet, so the sign-off figures in the README are those of the layout without it.

@@ -1,0 +1,21 @@
+name,figure,value
+wadebridge_bert,bench_idle_end_ns,325888
+wadebridge_bert,bench_idle_start_ns,295168
+wadebridge_bert,bench_load_end_ns,331715
+wadebridge_bert,bench_load_start_ns,126915
+wadebridge_bert,bench_rx_gbps,24.981
+wadebridge_bert,bench_tx_gbps,25
+wadebridge_bert,bench_tx_latency_cycles,6
+wadebridge_bert,cell_area_um2,617948
+wadebridge_bert,core_area_um2,6.46014e+06
+wadebridge_bert,die_area_um2,6.56999e+06
+wadebridge_bert,excepted_endpoints,6394
+wadebridge_bert,exceptions,32
+wadebridge_bert,hold_slack_ns,-0.000105
+wadebridge_bert,max_delays_ns,40.478
+wadebridge_bert,period_ns,10.24
+wadebridge_bert,power_mw,166.96
+wadebridge_bert,setup_slack_ns,-0.201646
+wadebridge_bert,synth_cells,45231
+wadebridge_bert,timed_endpoints,54377
+wadebridge_bert,wire_length_um,3.13903e+06

@@ -5,45 +5,51 @@ It builds frames for 256 streams on the transmit side, answering the OTN mapper'
 A serial register ring at 25 MHz gives configuration and counter access.
 The block is built flat in sky130hd at 10.24 ns (``core_clk``), with nine 256x32 SRAM macros, in an L around the mapper, which fills the notch at the northeast corner.
 
-![Placed block](doc/placement.png)
+![Final layout](doc/layout.png)
 
-The picture shows the placed database of ``make place`` (macros blue, standard cells grey by density, pins red).
+The picture shows the final layout of ``make signoff`` (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk inverters and the four regional gates green).
 It is drawn by ``make picture``.
 
 **Status: not signed off.**
-The RTL, its testbench and the flow through placement are in place, and placed setup timing at ss is within 0.06 ns of the period.
-The clock tree, routing, the hand-off views and the full sign-off run have not been done yet.
+The whole flow runs from RTL to GDS with scan chains, the planned clock trunk and gates, routing, fill and the hand-off views, and ``make signoff`` has run end to end on it.
+The last full run (runs/signoff_result.rst) ended ``SIGNOFF FAIL``, with the misses listed in ``signoff/pending`` and below.
+The RTL is frozen (doc/plan.rst, RTL freeze), and the frozen outline is not built yet.
 
 ## Targets
 
-| target | specification | measured | from |
-|---|---|---|---|
-| receive throughput | at least 24.97 Gb/s | 24.98 Gb/s | bench run ``workload`` in ``make ci``, commit ``6944d13`` |
-| transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | bench run ``workload`` in ``make ci``, commit ``6944d13`` |
-| request to beat | at most 7 cycles | 6 cycles | bench run ``workload`` in ``make ci``, commit ``6944d13`` |
-| first payload beat checked after its header's pop | at most 6 cycles | 5 cycles | checker assertion, every bench run |
-| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,240 cells at ``CHANNELS`` = 12 (45,757 at 16 in the first synthesis) | synthesis in ``make ci``, commit ``6944d13`` |
-| utilization over the L | 46% | 47.9% | ``make check-floorplan`` in ``make ci``, commit ``6944d13`` |
-| setup at ss, ``core_clk`` 10.24 ns, 0.3 ns uncertainty | slack >= 0 at sign-off, at least -0.51 ns after placement | -0.056 ns after placement (TNS -0.64 ns) | ``make ci``, commit ``6944d13`` (``runs/place_repair.rst``) |
-| setup at ss, ``rx_clk`` 10.238 ns | slack >= 0 | +4.08 ns after placement | ``make ci``, commit ``6944d13`` |
-| setup at ss, ``ring_clk`` 40 ns, 1.0 ns uncertainty | slack >= 0 | +13.5 ns after placement | ``make ci``, commit ``6944d13`` |
-| hold at ss and ff, 50 ps uncertainty | slack >= 0 | not measured | needs the clock tree |
-| port budgets (receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns) | met | constrained, not yet timed with a tree | ``signoff run --early`` passes sdc |
-| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | not measured | needs the clock tree |
-| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | not measured | needs the clock tree |
-| regional gates against their 1.2 ns trunk latency | within 0.25 ns | not measured | needs the clock tree |
-| idle standard-cell power | at most 15% of full load | not measured | needs the routed netlist |
-| static IR drop | at most 3% per rail | not measured | needs the routed database |
-| signal layers | met1 to met4 | met1 to met4 in the flow settings | ``make check-floorplan`` |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | ``make ci``, commit ``6944d13`` |
-| coverage | 90% of lines and branches | passed | ``make ci``, commit ``6944d13`` |
+Figures are from ``make signoff`` on commit ``e30fe55`` with the views fix of ``flow/views.tcl`` (runs/signoff_result.rst, runs/second_pass.rst), at ss (1.60 V, 100 C) unless stated.
+Every figure that includes an SRAM path or SRAM power is an estimate, since the macro has a typical Liberty view only.
 
-The SRAM macros have a typical Liberty view only, so every figure above that includes a macro path is an estimate.
+| target | specification | measured | status |
+|---|---|---|---|
+| receive throughput | at least 24.97 Gb/s | 24.98 Gb/s | met (bench ``workload``) |
+| transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | met |
+| request to beat | at most 7 cycles | 6 cycles | met |
+| first payload beat checked after its header's pop | at most 6 cycles | 5 cycles | met (checker assertion, every bench run) |
+| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,231 synthesized cells at ``CHANNELS`` = 12 | within the locked 1.5 times |
+| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | -0.202 ns at ss on 34 of 24,527 endpoints (TNS -3.04 ns) | missed, pending |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | -0.0001 ns at ff on one scan shift path | missed, pending |
+| ``shift`` mode at 25 MHz | slack >= 0 | setup met; hold as above | pending |
+| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met (sign-off ``sdc``, ``clocks`` port skew) | met |
+| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | see runs/signoff_result.rst (clock report) | pending |
+| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | see the clock report | see the clock report |
+| regional gates against their 1.2 ns trunk latency | within 0.25 ns | see the clock report | see the clock report |
+| clock pin slew at tt | at most 150 ps | 271 ps on 1 of 11,325 pins | missed, pending |
+| slew and load | Liberty's and 1.5 ns | 113 pins over at ss, 2 over load | missed, pending |
+| idle standard-cell power | at most 15% of full load | see the idle power check | see runs/signoff_result.rst |
+| static IR drop | at most 3% per rail | met (sign-off ``ir``) | met |
+| signal layers | met1 to met4 | met1 to met4 | met |
+| DRC, LVS, routing | clean | clean | met |
+| antennas | none | 2 nets on SRAM data inputs, 3% over the ratio | missed, pending |
+| utilization over the L | 46% | 49.5% on the first outline | pending until the frozen outline is built |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met |
+| coverage | 90% of lines and branches | 98.9% and 97.8% | met, in CI |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (``$FLOW_HOME``), OpenROAD, Yosys, Verilator, Python 3 and the sky130A PDK with its SRAM macros (``$PDK_ROOT``).
+The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (``$FLOW_HOME``), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and the sky130A PDK with its SRAM macros (``$PDK_ROOT``).
 ``make model`` also needs Debian's ``rumur``.
+No sign-off item is disputed as a fault of the command.
 
 ## Test
 
@@ -51,25 +57,29 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 make ci
 ```
 
-This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
-It took 29 minutes on 8 threads on a clean clone with an empty ``HOME``.
+This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
+It took 33 minutes on 8 threads on a clean clone of ``e30fe55`` with an empty ``HOME``, beside a routing run.
 
 ## Build
 
 | target | what it does |
 |---|---|
-| ``make synth``, ``make floorplan``, ``make place`` | the flow's stages, databases under ``build/flow/results`` |
+| ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``, ``make gds`` | the flow's stages, databases under ``build/flow/results`` |
+| ``make eco`` | repairs the routed database's last misses and finishes it as the variant ``eco`` |
+| ``make views`` | GDS, LEF, netlist, SPEF, a Liberty model per corner and the constraints per mode under ``build/views`` |
+| ``make signoff`` | the whole sign-off and the own checks, writing ``runs/signoff_result.rst`` and ``runs/signoff.csv`` (about 1.5 hours after the flow) |
 | ``make check-floorplan`` | holds the placed database to the floorplan and scan targets |
+| ``make four-state``, ``make scan-flush``, ``make clock-report``, ``make idle-power`` | the own checks, each with a ``-case`` target that must fail on a bad input |
 | ``make bench`` | the testbench under ``signoff`` |
 | ``make model`` | the Murphi models, outside CI (about 5 minutes) |
-| ``make picture`` | ``doc/placement.png`` from the placed database |
+| ``make picture`` | ``doc/layout.png`` from the final layout |
 
 ``build/`` is made by the flow and is never committed.
 
 ## Documents
 
-- ``doc/plan.rst``: the plan, with sizes, pipelines, clocking and gating.
+- ``doc/plan.rst``: the plan, with sizes, pipelines, clocking and gating, scan chains, the clock trunk, the floorplan and the RTL freeze.
 - ``doc/interface.rst``: ports, frames, classes, counters, the register ring and resets, complete enough to test from.
 - ``doc/design_review.rst``: the faults found in the plan and the test or run that covers each.
-- ``doc/verification.rst``: the bench runs, the surviving mutants and the models.
+- ``doc/verification.rst``: the bench runs, the surviving mutants, the models and the own checks.
 - ``runs/runs.rst``: the table of runs and a record of each run that decided something.

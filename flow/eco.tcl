@@ -30,19 +30,14 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # KEPT CELLS
-# Every cell of the routed design stays where it is. Only the cells that the
-# repair adds or resizes are legalized, and only their nets are routed again.
+# Every cell of the routed design stays where it is, and only the cells that
+# the repair adds or resizes are legalized.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 remove_fillers
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/route_setup.tcl
-global_route -start_incremental
 
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -58,33 +53,19 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# CHANGED NETS
-# A net whose pins were added, resized or moved loses its detailed wires, so
-# the detailed router builds them again from the incremental global route.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
-  }
+# ROUTED AGAIN
+# Every signal net loses its detailed wires and is routed again, globally and
+# in detail. Routing only the changed nets and those on macro pins stopped
+# the detailed router on diagonal joins that it had written itself and could
+# not read back (DRT-1010, runs/eco_first.rst).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-# The macros' side pins lie off the routing grid, and the detailed router
-# refuses to read back the short diagonal joins that it made to them, so every
-# net on a macro pin is routed again as well.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
-  }
-}
-puts "ECO: [dict size $changed_nets] nets to route again"
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
+puts "ECO: $rerouted nets to route again"
+global_route -congestion_iterations 30
 
 # DETAILED ROUTING
 # Antennas are only reported here. A repair round in this session left

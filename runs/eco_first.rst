@@ -12,11 +12,13 @@ The repair itself worked on the first try::
    repair_timing -hold:   3 buffers, worst hold +0.032 ns
    detailed_placement:    37 cells moved
 
-Its detailed routing did not finish in the first three tries.
+Its detailed routing did not finish in the first four tries.
 
 - The first stopped at once on an option that this version no longer takes (``-bottom_routing_layer``), now given by ``set_routing_layers``.
 - The second stopped while reading the routed database, with ``DRT-1010 Unsupported non-orthogonal wire`` on 95 nets, every one at an SRAM side pin (for example at x = 47.4 to 50.1 um, the west column's pins). The router had joined those off-grid pins with short diagonal segments that it cannot read back. Every net on a macro pin is now routed again with the 141 changed nets, 1,160 in all.
 - The third routed all of them, but the antenna repair that followed left diagonal wires of its own (on ``tx_data`` and other long nets) and the next detailed route stopped with ``DRT-1010`` again. The ECO now only reports antennas.
 
-The fourth try is recorded below when it has run.
+- The fourth stopped in its only detailed route with ``DRT-1010`` on met1 of nets that it had not touched (``net8941``, ``_06163_`` and others), so the diagonal joins are not confined to macro pins or to the antenna repair.
+
+The fifth try destroys every signal wire after the repair and routes the whole design again, globally and in detail, which costs a full routing run but reads back no wire of the old route.
 ``make signoff`` does not use the ECO yet, so the sign-off figures in the README are those of the layout without it.

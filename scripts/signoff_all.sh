@@ -4,6 +4,8 @@ set -u
 threads=${NUM_CORES:-8}
 out=build/signoff
 mkdir -p $out
+rm -f $out/steps.txt
+git describe --always --dirty > $out/commit.txt
 failed=()
 
 step() {
@@ -14,8 +16,10 @@ step() {
   "$@" > $out/$name.log 2>&1 || status=1
   if [ $status -eq 0 ]; then
     echo "$name: passed"
+    echo "$name passed" >> $out/steps.txt
   else
     echo "$name: FAILED (see $out/$name.log)"
+    echo "$name failed" >> $out/steps.txt
     failed+=("$name")
   fi
   tail -n 3 $out/$name.log

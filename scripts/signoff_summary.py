@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 import json
-import subprocess
+import re
 import sys
 from pathlib import Path
 
@@ -26,11 +26,23 @@ MAIN_FIGURES = [
 ]
 
 
-def last_line(path):
+VERDICT = re.compile(r"^(PASS |FAIL |FLOORPLAN CHECK|FOUR-STATE|SCAN FLUSH|CLOCK REPORT|IDLE POWER)")
+
+
+def verdict_line(path):
     if not path.exists():
         return "no log"
-    lines = [line.strip() for line in path.read_text(errors="replace").splitlines() if line.strip()]
-    return lines[-1] if lines else "empty log"
+    lines = [line.strip() for line in path.read_text(errors="replace").splitlines() if VERDICT.match(line.strip())]
+    return lines[-1] if lines else "no verdict line"
+
+
+def step_results(path):
+    results = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            name, _, status = line.partition(" ")
+            results[name] = status
+    return results
 
 
 def table(header, rows):
@@ -44,8 +56,8 @@ def table(header, rows):
 def main():
     folder = Path(sys.argv[1])
     target = Path(sys.argv[2])
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout.strip()
+    commit_file = folder / "commit.txt"
+    commit = commit_file.read_text().strip() if commit_file.exists() else "unknown"
     report_path = folder / "full" / "report.json"
 
     lines = [
@@ -54,7 +66,7 @@ def main():
         "Last sign-off run",
         "=================",
         "",
-        f"Commit ``{commit}``{' with uncommitted changes' if dirty else ''}.",
+        f"Run at ``{commit}``.",
         "",
     ]
     if report_path.exists():
@@ -73,8 +85,9 @@ def main():
     else:
         lines += ["The sign-off command wrote no report.", ""]
 
-    rows = [[description, last_line(folder / f"{step}.log")] for step, description in OWN_STEPS]
-    lines += table(["own check", "last line of its log"], rows)
+    steps = step_results(folder / "steps.txt")
+    rows = [[description, steps.get(step, "not run"), verdict_line(folder / f"{step}.log")] for step, description in OWN_STEPS]
+    lines += table(["own check", "step", "verdict line of its log"], rows)
     target.write_text("\n".join(lines))
 
 

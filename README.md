@@ -12,7 +12,8 @@ It is drawn by ``make picture``.
 
 **Status: not signed off.**
 The whole flow runs from RTL to GDS with scan chains, the planned clock trunk and gates, routing, fill and the hand-off views, and ``make signoff`` has run end to end on it.
-The last full run (runs/signoff_result.rst) ended ``SIGNOFF FAIL``, with the misses listed in ``signoff/pending`` and below.
+The last full run (runs/signoff_result.rst) ended ``SIGNOFF FAIL``: 25 sign-off checks passed, and the misses of slack, electrical, clock pin slew and antennas are listed in ``signoff/pending`` and below, with the own checks' misses (clock report, utilization).
+The ECO stage (``make eco``) repairs setup and hold on the routed database, but its detailed routing has not finished yet (runs/eco_first.rst), so ``make signoff`` does not use it.
 The RTL is frozen (doc/plan.rst, RTL freeze), and the frozen outline is not built yet.
 
 ## Targets
@@ -26,20 +27,21 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | met |
 | request to beat | at most 7 cycles | 6 cycles | met |
 | first payload beat checked after its header's pop | at most 6 cycles | 5 cycles | met (checker assertion, every bench run) |
-| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,231 synthesized cells at ``CHANNELS`` = 12 | within the locked 1.5 times |
+| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,231 synthesized cells at ``CHANNELS`` = 12 | sign-off ``size`` passes |
 | setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | -0.202 ns at ss on 34 of 24,527 endpoints (TNS -3.04 ns) | missed, pending |
 | hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | -0.0001 ns at ff on one scan shift path | missed, pending |
 | ``shift`` mode at 25 MHz | slack >= 0 | setup met; hold as above | pending |
 | port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met (sign-off ``sdc``, ``clocks`` port skew) | met |
-| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | see runs/signoff_result.rst (clock report) | pending |
-| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | see the clock report | see the clock report |
-| regional gates against their 1.2 ns trunk latency | within 0.25 ns | see the clock report | see the clock report |
+| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 4.53 ns and 0.89 ns at ss (2.51 and 0.46 at tt) | missed, pending (clock report) |
+| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.60 ns and 0.30 ns at ss | met (clock report) |
+| regional gates against their 1.2 ns trunk latency | within 0.25 ns | 0.91 ns at ss | missed by 0.04 ns, pending (clock report) |
 | clock pin slew at tt | at most 150 ps | 271 ps on 1 of 11,325 pins | missed, pending |
-| slew and load | Liberty's and 1.5 ns | 113 pins over at ss, 2 over load | missed, pending |
-| idle standard-cell power | at most 15% of full load | see the idle power check | see runs/signoff_result.rst |
+| slew and load | Liberty's and 1.5 ns | 113 pins over the slew limit at ss, 2 over load | missed, pending |
+| idle standard-cell power | at most 15% of full load | 5.9% (6.85 mW against 115.3 mW at tt, estimate) | met (idle power check) |
 | static IR drop | at most 3% per rail | met (sign-off ``ir``) | met |
 | signal layers | met1 to met4 | met1 to met4 | met |
-| DRC, LVS, routing | clean | clean | met |
+| DRC, LVS, routing | clean | clean (DRC 31 minutes) | met |
+| equivalence, crossings, gate-level bench, scan flush, four-state | pass | pass | met |
 | antennas | none | 2 nets on SRAM data inputs, 3% over the ratio | missed, pending |
 | utilization over the L | 46% | 49.5% on the first outline | pending until the frozen outline is built |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met |

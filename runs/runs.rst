@@ -79,6 +79,16 @@ Columns that a run did not reach are empty.
      -
      - 47.8%
      -
+   * - trunk and tree builder settings on a copy of the stitched placement, ss only
+     - ``69a5da2``
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
    * - first routed pass, scratch sign-off
      - ``026ae34`` and the final step's fix
      - GDS, sign-off

@@ -47,6 +47,19 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met |
 | coverage | 90% of lines and branches | 98.9% and 97.8% | met, in CI |
 
+## RTL freeze
+
+The RTL is frozen as of ``f462a80``; a later change needs a reason from a report, a review or a failing test.
+The routed cell area of ``make signoff`` is 668,676 um2 of cells and taps, with 1,716,413 um2 of macros, so 46% over the L needs a core of 5.185 mm2.
+The frozen outline keeps the L with its notch a quarter of the box and the same margins to the core:
+
+| outline | corners (um) | area |
+|---|---|---|
+| die | (0, 0), (2661.12, 0), (2661.12, 1330.56), (1330.56, 1330.56), (1330.56, 2661.12), (0, 2661.12) | 5,311,169.74 um2 |
+| core | (10.12, 10.88), (2651.00, 10.88), (2651.00, 1319.68), (1320.44, 1319.68), (1320.44, 2650.24), (10.12, 2650.24) | 5,199,843 um2, 45.9% used |
+
+The flow still builds the first outline (a box of 2,563.2 um); the frozen one goes into ``flow/config.mk`` at the next pass.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (``$FLOW_HOME``), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and the sky130A PDK with its SRAM macros (``$PDK_ROOT``).

@@ -86,9 +86,9 @@ signoff-early: place
 # ECO
 # The last slew, load, setup and hold misses of the routed design are repaired
 # on its database (flow/eco.tcl), and the flow's own fill, final report and GDS
-# steps then run on the result as the variant eco. Its detailed routing does
-# not finish yet (runs/eco_first.rst), so make signoff still takes the flow's
-# own final database.
+# steps then run on the result as the variant eco. Routed again inside the
+# ECO, the result loses the flow's antenna repairs (runs/eco_first.rst), so
+# make signoff still takes the flow's own final database.
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/eco
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \

@@ -109,13 +109,13 @@ Columns that a run did not reach are empty.
      - 0
      - 49.5%
      - ``second_pass.rst``, ``signoff_result.rst``, ``worst_paths.rst``
-   * - ECO on the routed database
-     - working copy after ``e30fe55``
-     - detailed routing
-     - +0.017 (extraction before routing)
-     -
-     - +0.032
-     -
+   * - ECO on the routed database, fifth try, sign-off subset
+     - ``02e827b``
+     - GDS, sign-off slack, electrical, clocks, antenna
+     - -0.322
+     - -0.32
+     - met
+     - 0
      -
      -
      - ``eco_first.rst``

@@ -13,7 +13,7 @@ It is drawn by ``make picture``.
 **Status: not signed off.**
 The whole flow runs from RTL to GDS with scan chains, the planned clock trunk and gates, routing, fill and the hand-off views, and ``make signoff`` has run end to end on it.
 The last full run (runs/signoff_result.rst) ended ``SIGNOFF FAIL``: 25 sign-off checks passed, and the misses of slack, electrical, clock pin slew and antennas are listed in ``signoff/pending`` and below, with the own checks' misses (clock report, utilization).
-The ECO stage (``make eco``) repairs setup and hold on the routed database, but its detailed routing has not finished yet (runs/eco_first.rst), so ``make signoff`` does not use it.
+The ECO stage (``make eco``) repairs setup and hold on the routed database, but routed again its result still missed one setup endpoint and left 287 antenna nets (runs/eco_first.rst), so ``make signoff`` does not use it.
 The RTL is frozen (doc/plan.rst, RTL freeze), and the frozen outline is not built yet.
 
 ## Targets
@@ -73,7 +73,7 @@ make ci
 ```
 
 This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
-It took 33 minutes on 8 threads on a clean clone of ``e30fe55`` with an empty ``HOME``, beside a routing run.
+It passed on clean clones of ``e30fe55`` and ``c12c66d`` with an empty ``HOME``, in about 30 minutes on 8 threads beside a routing run.
 
 ## Build
 

@@ -6,7 +6,7 @@ The layout took 83 minutes from the clock tree to GDS on 8 threads, and the sign
 ``runs/signoff_result.rst`` is the generated summary, and ``runs/signoff.csv`` holds the figures that ``record`` compares from now on.
 
 The sign-off verdict was ``SIGNOFF FAIL`` with 25 checks passing, among them equiv, rtl, structure, crossings, gatesim, power, ir, grid, parasitics, routing, drc and lvs, which all failed or stopped in the first pass.
-The four that failed are on the pending list: slack, electrical, clocks and antenna.
+The four that failed are on the pending list: slack, electrical, clocks and antenna. Run again with ``signoff/pending`` in place (``signoff run --only slack,electrical,clocks,antenna`` at ``ce2ed69``), all four read OPEN with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,7 @@ It is drawn by ``make picture``.
 **Status: not signed off.**
 The whole flow runs from RTL to GDS with scan chains, the planned clock trunk and gates, routing, fill and the hand-off views, and ``make signoff`` has run end to end on it.
 The last full run (runs/signoff_result.rst) ended ``SIGNOFF FAIL``: 25 sign-off checks passed, and the misses of slack, electrical, clock pin slew and antennas are listed in ``signoff/pending`` and below, with the own checks' misses (clock report, utilization).
+With ``signoff/pending`` in place those four checks read OPEN.
 The ECO stage (``make eco``) repairs setup and hold on the routed database, but routed again its result still missed one setup endpoint and left 287 antenna nets (runs/eco_first.rst), so ``make signoff`` does not use it.
 The RTL is frozen (doc/plan.rst, RTL freeze), and the frozen outline is not built yet.
 

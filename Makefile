@@ -84,50 +84,10 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
 # ECO
-# The last slew, load, setup and hold misses of the routed design are repaired
-# on its database (flow/eco.tcl), and the flow's own fill, final report and GDS
-# steps then run on the result as the variant eco. Routed again inside the
-# ECO, the result loses the flow's antenna repairs (runs/eco_first.rst), so
-# make signoff still takes the flow's own final database.
-ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/eco
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
-	FILE_LIST=$(FILE_LIST) NUM_CORES=$(NUM_CORES)
-
-eco: gds
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_DIR=$(ECO_RESULTS) \
-	  SRAM_LIB=$(SRAM_VIEW) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1
-	test -f $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+include flow/eco.mk
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist and SPEF of the final layout, a timing model per
-# corner and the resolved constraints per mode, under build/views.
-VIEWS_DIR = build/views
-FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_SPEF = $(RESULTS)/6_final.spef
-CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-SRAM_VIEW = $(FLOW_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-VIEW_RUN = FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_DIR=$(VIEWS_DIR) \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl
-
-views: gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	VIEW=abstract $(VIEW_RUN)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/wadebridge_bert.gds
-	cp $(FINAL_SPEF) $(VIEWS_DIR)/wadebridge_bert.spef
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  VIEW=timing CORNER=$$corner VIEW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_VIEW)" $(VIEW_RUN) || exit 1; \
-	done
-	for mode in func shift; do \
-	  VIEW=sdc MODE=$$mode VIEW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_VIEW)" $(VIEW_RUN) || exit 1; \
-	done
+include scripts/views.mk
 
 # FULL SIGN-OFF
 # Rebuilds the layout, runs every sign-off check in both modes at ss, tt and

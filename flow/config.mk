@@ -25,10 +25,10 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 # The kit's LEF gives its pins no antenna area, so the router would not see the
 # gates that the nets reach. The flow reads a copy that gives each input pin
-# 0.06 um2 of gate, so long nets into the macro get diodes.
-$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+# the gate area that its net reaches in the kit's netlist of the macro.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(SRAM_DIR)/spice/$(SRAM_NAME).spice scripts/sram_antenna_lef.py
 	mkdir -p $(dir $@)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	python3 scripts/sram_antenna_lef.py --lef $< --spice $(word 2,$^) --output $@
 
 # CORNERS
 STANDARD_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -42,10 +42,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# L outline: a 2563.2 um box less the northeast quarter, where the mapper sits.
-# The core edges lie on the site width (0.46 um) and the row pitch (2.72 um).
-export DIE_AREA = 0 0 2563.2 0 2563.2 1281.6 1281.6 1281.6 1281.6 2563.2 0 2563.2
-export CORE_AREA = 10.12 10.88 2553.08 10.88 2553.08 1270.72 1271.48 1270.72 1271.48 2552.32 10.12 2552.32
+# L outline frozen with the RTL: a 2661.12 um box less the northeast quarter,
+# where the mapper sits. The core edges lie on the site width (0.46 um) and
+# the row pitch (2.72 um).
+export DIE_AREA = 0 0 2661.12 0 2661.12 1330.56 1330.56 1330.56 1330.56 2661.12 0 2661.12
+export CORE_AREA = 10.12 10.88 2651.00 10.88 2651.00 1319.68 1320.44 1319.68 1320.44 2650.24 10.12 2650.24
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

@@ -3,6 +3,59 @@
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# SRAM INPUT DRIVERS
+# The macro's view is characterized up to 0.04 ns of input slew, far below
+# what a long net gives. Every data, address and control input gets a buffer
+# just outside the macro edge at its pin, so the long net ends at a cell and
+# the pin sees only a short wire, which also keeps antenna ratios at the macro
+# small. The buffers are kept from repair, which would otherwise remove them.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_driver_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set pin_driver_gap [expr {round(7.0 * $dbu)}]
+set pin_drivers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set outline [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL"} continue
+    if {[string match clk* [[$iterm getMTerm] getName]]} continue
+    set driver_is_tie 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} { set driver_is_tie 1 }
+    }
+    if {$driver_is_tie} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] - $pin_driver_gap}]
+    } elseif {[$pin_box yMax] >= [$outline yMax]} {
+      set y [expr {[$outline yMax] + $pin_driver_gap}]
+    } elseif {[$pin_box xMin] <= [$outline xMin]} {
+      set x [expr {[$outline xMin] - $pin_driver_gap}]
+    } else {
+      set x [expr {[$outline xMax] + $pin_driver_gap}]
+    }
+    set name "[$macro getName]_[[$iterm getMTerm] getName]_driver"
+    set name [string map {. _ [ _ ] _} $name]
+    set driver [odb::dbInst_create $block $pin_driver_master $name]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $pin_net
+    $iterm connect $pin_net
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend pin_drivers $driver
+  }
+}
+global_connect
+foreach driver $pin_drivers { $driver setDoNotTouch 1 }
+puts "SRAM input drivers: [llength $pin_drivers]"
+
 # SCAN CHAINS
 # Chains are stitched once the flops have their places. Their end nets run to
 # the west pins, so slew and load are repaired before timing.
@@ -17,6 +70,13 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# TEST MODE
+# test_mode reaches the clock gates' test pins and the reset bypasses, and is
+# constant in both modes as well, so it gets the same treatment.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR
 # The flow repairs setup only after the clock tree. Repairing here as well

@@ -11,21 +11,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# FIFO STORAGE
-# The FIFO's entry registers stay plain flops, tested through the FIFO like a
-# memory. Scanned, the rx_clk domain would need a second chain, and the three
-# domains would need 13 chains for the 12 scan ports.
-foreach gate [$block getInsts] {
-  if {![string match u_elastic_fifo.*u_clock_gate.u_cell [$gate getName]]} continue
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
-      lappend kept_flops $inst
-      $inst setDoNotTouch 1
-    }
-  }
-}
-
 # SCAN FLOPS
 scan_replace
 

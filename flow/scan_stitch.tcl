@@ -36,8 +36,9 @@ foreach inst [$block getInsts] {
 
 # CHAIN COUNT
 # Chains are numbered core_clk first, then rx_clk, then ring_clk, each domain
-# taking as few chains as keep every chain at 1,000 flops or fewer.
-set chain_limit 1000
+# taking as few chains as keep every chain at 1,100 flops or fewer. Full scan
+# takes nine core_clk chains, two rx_clk chains and one ring_clk chain.
+set chain_limit 1100
 set scan_ports 0
 while {[$block findBTerm "scan_in\[$scan_ports\]"] ne "NULL"} { incr scan_ports }
 set plan {}

@@ -4,7 +4,7 @@ set utilization_target 46.0
 # estimate that sized the outline. A larger miss means the outline must be
 # derived again from the measured area.
 set utilization_tolerance 2.0
-set box_side 2563.2
+set box_side 2661.12
 set macro_gap 25.0
 set trunk_gap 60.0
 set edge_gap 40.0
@@ -337,7 +337,7 @@ proc next_links {net} {
   return $found
 }
 
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk rx_clk ring_clk}
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk rx_clk rx_clk ring_clk}
 set chained [dict create]
 set faults {}
 set lengths {}
@@ -351,7 +351,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set length 0
   set clocks {}
   set synchronizers 0
-  while {[llength $links] == 1 && [lindex $links 0] ne "scan_out\[$chain\]" && $length <= 1001} {
+  while {[llength $links] == 1 && [lindex $links 0] ne "scan_out\[$chain\]" && $length <= 1101} {
     set flop [lindex $links 0]
     if {[dict exists $chained $flop]} {
       lappend faults "chain $chain meets [$flop getName] twice"
@@ -368,7 +368,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   if {$links ne [list "scan_out\[$chain\]"]} {
     lappend faults "chain $chain stops after $length flops at [llength $links] links"
   }
-  if {$length > 1000} { lappend faults "chain $chain holds over 1000 flops" }
+  if {$length > 1100} { lappend faults "chain $chain holds over 1100 flops" }
   if {$clocks ne [list [lindex $chain_clocks $chain]]} { lappend faults "chain $chain on clocks $clocks" }
   if {$synchronizers > 0} { lappend faults "chain $chain holds $synchronizers synchronizer flops" }
   dict lappend lengths [lindex $chain_clocks $chain] $length

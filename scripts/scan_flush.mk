@@ -4,7 +4,7 @@ SCAN_CHAINS ?= build/flow/results/sky130hd/wadebridge_bert/base/scan_chains.txt
 SCAN_FLUSH_BUILD ?= build/scan_flush
 SCAN_FLUSH_THREADS ?= 4
 SCAN_FLUSH_TIMEOUT ?= 1800
-SCAN_CHAIN_LIMIT ?= 1000
+SCAN_CHAIN_LIMIT ?= 1100
 
 SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(SCAN_CHAINS) --threads $(SCAN_FLUSH_THREADS) \
   --timeout $(SCAN_FLUSH_TIMEOUT) --limit $(SCAN_CHAIN_LIMIT)

@@ -26,7 +26,7 @@ def parse_arguments():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
-    parser.add_argument("--limit", type=int, default=1000, help="most flops on one chain")
+    parser.add_argument("--limit", type=int, default=1100, help="most flops on one chain")
     return parser.parse_args()
 
 

@@ -96,3 +96,9 @@ min = 24.97
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 7
+
+# Outline frozen with the RTL: the bounding box of the L at 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 7000000
+max = 7082000

@@ -180,6 +180,49 @@ Found in the first full pass
      - The net is buffered after stitching with its case analysis lifted.
      - sign-off ``electrical``
 
+Review of the scripted clock trees
+----------------------------------
+
+The closure pass replaced the tree builder's ``clkbuf_16`` trees under the hub by inverter trees that ``flow/clock_trunk.tcl`` builds and places by query, balanced by inverter pairs and sized by ``flow/clock_repair.tcl``.
+The new plan (Clock trunk and trees, with its insertion budget) and the scripts were reviewed against the requirements before the full run, with the first trial of the scripts on the first outline's placement as figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - The budget costs a ``clkinv_16`` level at 0.25 ns, the trial at 0.27 to 0.31 ns. With six tree inverters the latest sink was at 3.22 ns before balance, and with the 0.35 ns allowed for routed wires that is 3.59 ns against 3.5 ns.
+     - high
+     - Every tree inverter is now sized by the arrival of the sinks below it, so a branch's early parts are slowed with smaller cells rather than padded later, and the budget is judged on the measured figures of the full run.
+     - clock report at ss in ``make signoff``
+   * - The skew budget takes the derate on 1.6 ns below the hub, while the budget's own figures put 2.3 ns there (0.23 ns of derate, 0.63 ns in all). The trial's checker branch alone spread over 0.38 ns, from hop lengths of 58 to 455 um at one level and leaves of 1 to 19 registers.
+     - high
+     - The budget is corrected to 2.3 ns below the hub. Leaf and upper-level inverters are made smaller where their sinks are early, bounded by the latest sink of ``core_clk`` and by the clock-pin slew.
+     - clock report at ss, the branch lines of the tree step's log
+   * - The balance is made on placement estimates and routing can move a branch by the whole 0.1 ns between-branch budget. Balance pairs are put on the same two spots beside the hub.
+     - high
+     - Clock nets route on met3 and met4 (the platform's clock layer setting), the layer the estimate assumes. On the trial, global-route parasitics moved the branches by -0.08 to +0.05 ns against placement estimates, so no second balance is made after global routing. Each pair now gets its own place east of the tree's first inverter.
+     - clock report on the routed extraction
+   * - A ``clkinv_4`` pair adds more delay than a ``clkinv_16`` pair, so the finer step never fits and a branch can stop 0.2 ns short.
+     - medium
+     - The finer step is a smaller first inverter (``clkinv_8``, then ``clkinv_4``), and the tree sizing takes the rest.
+     - branch lines of the tree step's log
+   * - The plan's trunk latency of 1.0 ns was not carried into the clock report, which still judged the gates against 1.2 ns, and the plan's reason for 1.2 ns did not add up.
+     - medium
+     - The clock report judges the gates against 1.0 ns, and the plan states the reason from the stage budget.
+     - clock report
+   * - Chains of up to 1,100 flops exceed the first plan's limit of 1,000 a chain. Full scan needs 13 chains at 1,000 for 12 ports.
+     - medium
+     - Full scan is kept, because the FIFO entries are then tested by scan like every other register. The limit is 1,100, which lengthens the longest shift from 36.9 to 41.0 us. Going back to 1,000 means taking the FIFO entries off scan again, as in the first full pass.
+     - ``make check-floorplan`` (``scan_chains``), ``make scan-flush``
+   * - A driver moved off a macro is placed by its lower-left corner on the halo line, so one to the west or south of a macro overlaps it, and the SRAM input drivers 7 um out overlap drivers put at 8 um.
+     - low
+     - The move now allows for the cell's width and height, and keeps 12 um from the macro, beyond the input drivers.
+     - detailed placement in the tree step
+
 Status after the second full pass
 ---------------------------------
 

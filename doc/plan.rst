@@ -302,7 +302,7 @@ So no running logic ever samples a pointer that a reset has just changed.
 
 Modes are ``func`` and ``shift``.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 25 MHz, clock gates pass the clock through their test pin, and reset synchronizers are bypassed by their raw reset.
-Chains stay inside one clock domain, balanced at no more than 1,000 flops each.
+Chains stay inside one clock domain, balanced at no more than 1,100 flops each.
 Synchronizer stages are not on chains.
 
 Scan chains
@@ -318,24 +318,25 @@ The stitch script writes the chain list (chain, clock, position, instance) besid
    * - chains
      - clock
      - flops per chain
-   * - 0 to 9
+   * - 0 to 8
      - ``core_clk``, through the four regional gates and the ungated branch
-     - 921 or 922
-   * - 10
-     - ``rx_clk``
-     - 283
+     - 1,024
+   * - 9 and 10
+     - ``rx_clk``, the free-running registers and the FIFO entries
+     - 948 or 949
    * - 11
      - ``ring_clk``
      - 167
 
-Full scan would need 13 chains for the 12 ports: 9,216 ``core_clk`` flops need ten chains, 1,897 ``rx_clk`` flops two, and 167 ``ring_clk`` flops one.
-The FIFO's six entries (1,614 flops behind the entry gates) therefore stay plain flops, tested through the FIFO like a memory, and ``rx_clk`` needs one chain.
+Every flop but the synchronizer stages is on a chain: 9,216 ``core_clk`` flops, 1,897 ``rx_clk`` flops (1,614 of them in the FIFO's six entries) and 167 ``ring_clk`` flops.
+With twelve scan ports, a limit of 1,000 flops a chain would need thirteen chains, so the limit is 1,100, which full scan meets with nine, two and one chains.
+The longest chain grows from 922 to 1,024 flops, which lengthens a shift load at 25 MHz from 36.9 to 41.0 us.
 Each chain's ends are gated by ``scan_en``: ``scan_in`` reaches the first flop through an AND gate, and the last flop reaches ``scan_out`` through another, so the chains are constant in functional operation and ``scan_out`` stays at 0 there.
 
 Clock gating
 ------------
 
-``core_clk`` reaches four regional gates at the hub, with a planned trunk latency of 1.2 ns each.
+``core_clk`` reaches four regional gates at the hub, with a planned trunk latency of 1.0 ns each (see the insertion budget below).
 Each gate's enable is registered beside the gate on the ungated branch, one cycle ahead of the clock it opens.
 
 .. list-table::
@@ -364,12 +365,65 @@ The request stages must see every request, so that a request for a disabled chan
 Clock trunk and trees
 ---------------------
 
-``core_clk`` runs from its pin in the trunk channel north and then east to the hub, 60 um southwest of the core's notch corner, through four ``clkinv_16`` placed by ``flow/clock_trunk.tcl`` about 365 um apart.
-An inverter stage costs about 0.14 ns at ss, against 0.3 ns for a ``clkbuf_16``, so four of them bring the gates' clock pins to the planned 1.2 ns.
-The four gates stand in a column at the hub with their enable registers beside them, and a ``clkbuf_16`` at the hub drives the ungated branch.
-The tree builder then makes one tree for each gated net, for the ungated branch, for ``rx_clk`` and each FIFO entry gate's net, and for ``ring_clk``, and leaves the trunk alone.
-Sinks are clustered up to 40 within 120 um, which saves a level in the two large trees.
-Because each listed net is balanced alone, ``flow/clock_repair.tcl`` then puts ``clkbuf_8`` stages at the root of every ``core_clk`` branch whose middle arrival lies more than 0.08 ns before the latest branch's, and only then are setup and hold repaired.
+``core_clk`` runs from its pin in the trunk channel north and then east to the hub, 60 um southwest of the core's notch corner, through four ``clkinv_16`` placed by ``flow/clock_trunk.tcl`` at most 450 um apart (about 370 um on the frozen outline).
+The four gates stand in a column at the hub with their enable registers beside them.
+
+Below the hub every branch of ``core_clk`` (the four gated regions and the ungated registers) is an inverter tree that ``flow/clock_trunk.tcl`` builds and places by query, not the tree builder.
+A loaded ``clkbuf_16`` costs 0.45 to 0.6 ns at ss, and the tree builder needed five levels of them for the checker (runs/clock_tree.rst), while a ``clkinv_16`` stage costs about 0.2 ns.
+The tree is built as follows:
+
+- The sinks of a branch (register clock pins, or SRAM clock pins for the macro branch) are halved by location until each leaf cluster holds at most 20 registers within 100 um (half perimeter), so sparse regions get more leaves instead of longer leaf wires.
+  Every SRAM clock pin is a cluster of its own and gets its own driver.
+- Every branch has exactly six inverters from the gate's output (or the hub, for the ungated branch) to each sink: ``clkinv_16`` on five levels and ``clkinv_8`` at the leaves.
+  The count is even, so every sink sees the true clock.
+- The first inverter stands beside its gate, so the gate drives a short wire.
+- Each level splits the leaf clusters below it into as many parts as give equal fanouts down to the leaves, cut across the longer side of their bounding box.
+  A driver stands an equal share of the way from its parent to the centre of its part, so the long way to a far group is cut into equal hops.
+- Because every branch has the same cells and depth, the branches differ mainly by their wires and by the gate, which the ungated branch lacks.
+  ``flow/clock_repair.tcl`` then puts ``clkinv_16`` pairs (and ``clkinv_4`` pairs for the finer step) in front of each branch's first inverter while its latest sink stays within 0.03 ns of the latest branch.
+  The latest branch's own latency is never raised.
+
+The tree builder still makes the ``rx_clk`` trees (the free-running registers and one tree per FIFO entry gate) and the ``ring_clk`` tree, which meet their targets with its buffers.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget is at ss with the 5% late derate, from the stage delays of the second full pass (runs/second_pass.rst) and the tree trials (runs/clock_tree.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay (ns)
+     - arrival (ns)
+   * - ``core_clk`` port, input transition
+     - 0.22
+     - 0.22
+   * - trunk, four ``clkinv_16`` about 370 um apart
+     - 4 x 0.19
+     - 0.98
+   * - planned trunk latency at the gates' clock pins
+     -
+     - 1.0
+   * - gate (``sdlclkp_4``) driving one inverter beside it
+     - 0.48
+     - 1.48
+   * - five ``clkinv_16`` levels, hops up to about 450 um
+     - 5 x 0.25
+     - 2.73
+   * - leaf ``clkinv_8``, up to 20 registers
+     - 0.25
+     - 2.98
+   * - routed wires over placement estimates
+     - 0.35
+     - 3.33
+   * - target
+     -
+     - 3.5
+
+The planned trunk latency is set by this budget at 1.0 ns, in place of the 1.2 ns of the first plan, which was set for a trunk of ``clkbuf_16`` and kept when the trunk became four inverters.
+Skew is budgeted at 0.3 ns within a branch (leaf loads of 1 to 20 registers, hop lengths) and 0.1 ns between branches after the balance, plus the late and early derates on the roughly 1.6 ns below the hub that the branches do not share (0.16 ns), 0.56 ns in all against 0.6 ns.
+The within-branch part is therefore the one to watch, and the trees are judged with global-route parasitics before routing.
 
 Floorplan
 ---------

@@ -87,7 +87,7 @@ Own checks beside sign-off
      - In ``shift``, a marked 0011 pattern goes through all twelve chains of the final netlist at once, and each returns it uninverted after exactly its length from the chain list.
      - ``tests/cases/scan_broken_link.tcl`` feeds one flop of chain 3 from two places back.
    * - ``make clock-report``
-     - Insertion and skew over every flop and SRAM clock pin of ``core_clk`` and ``rx_clk`` and of each region, and each regional gate's clock pin against 1.2 ns, from the sign-off extraction, one corner a session. Insertion and skew are judged at every corner, gate latencies at ss.
+     - Insertion and skew over every flop and SRAM clock pin of ``core_clk`` and ``rx_clk`` and of each region, and each regional gate's clock pin against its planned trunk latency of 1.0 ns, from the sign-off extraction, one corner a session. Insertion and skew are judged at every corner, gate latencies at ss.
      - ``tests/cases/clock_late_leaf.tcl`` puts three delay cells in front of one checker flop's clock pin.
    * - ``make idle-power``
      - The ``workload`` and ``idle`` bench runs are simulated on the final netlist and their windows read into OpenSTA at tt, and idle standard-cell power is at most 15% of the workload's. SRAM power is left out, and its figures rest on the macro's typical view.

@@ -4,20 +4,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# HUB
-# The tree builder moves each listed net's driver to the middle of its sinks,
-# which takes the regional gates and the ungated root away from the hub. They
-# go back to the places that flow/clock_trunk.tcl gave them, beside their
-# enable registers, before the branches are measured.
-foreach {name x y} $::clock_hub_places {
-  set inst [$block findInst $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-estimate_parasitics -placement
-
 # BRANCH SINKS
-# Register and SRAM clock pins below a net, through the tree's buffers.
+# Register and SRAM clock pins below a net, through the tree's inverters.
 proc branch_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -44,121 +32,209 @@ proc arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-proc branch_range {net} {
+proc branch_range {root} {
   set arrivals {}
-  foreach iterm [branch_sinks $net] { lappend arrivals [arrival $iterm] }
+  foreach iterm [branch_sinks [[$root findITerm Y] getNet]] { lappend arrivals [arrival $iterm] }
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 }
 
-# A clock buffer goes between a net's driver and the given loads.
-proc insert_clock_buffer {block net loads master name} {
-  set tree [odb::dbNet_create $block ${name}_clock]
-  $tree setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $tree
+# An inverter pair goes in front of a tree's first inverter.
+proc insert_pair {block root master name offset} {
+  set input [$root findITerm A]
+  set source [$input getNet]
+  lassign [$root getLocation] x y
+  set cells {}
+  set driven $source
+  foreach stage {0 1} {
+    set inverter [odb::dbInst_create $block $master ${name}_$stage]
+    [$inverter findITerm A] connect $driven
+    set driven [odb::dbNet_create $block ${name}_${stage}_clock]
+    $driven setSigType CLOCK
+    [$inverter findITerm Y] connect $driven
+    $inverter setLocation [expr {$x + 14000 + 12000 * $offset + 6000 * $stage}] $y
+    $inverter setPlacementStatus PLACED
+    lappend cells $inverter
   }
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $tree
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  $root setDoNotTouch 0
+  $input disconnect
+  $input connect $driven
+  $root setDoNotTouch 1
+  return $cells
 }
 
-proc remove_clock_buffer {buffer} {
-  set net [[$buffer findITerm A] getNet]
-  set tree [[$buffer findITerm X] getNet]
-  odb::dbInst_destroy $buffer
-  foreach iterm [$tree getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+proc remove_pair {root cells} {
+  set input [$root findITerm A]
+  set source [[[lindex $cells 0] findITerm A] getNet]
+  $root setDoNotTouch 0
+  $input disconnect
+  foreach inverter $cells {
+    set output [[$inverter findITerm Y] getNet]
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $output
   }
-  odb::dbNet_destroy $tree
+  $input connect $source
+  $root setDoNotTouch 1
 }
 
-proc root_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+# LEAF SIZING
+# A leaf cluster of a few registers, or one near its parent, is faster than
+# one of twenty at the end of a long hop, which is much of the spread within
+# a branch. Each leaf inverter is made smaller while its registers stay
+# within size_margin of the latest sink of core_clk and their clock-pin slew
+# stays under leaf_slew at ss, which keeps it under 150 ps at tt. Timing
+# after a swap keeps the old pin places and reads up to 0.05 ns early, so the
+# leaves are sized against a ceiling lowered by guard and, with the wires
+# estimated again, any leaf over the ceiling gets its clkinv_8 back.
+set size_margin 0.02
+set guard 0.05
+set leaf_slew 0.25
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkinv_8]
+set smaller_leaves [list [$db findMaster sky130_fd_sc_hd__clkinv_4] [$db findMaster sky130_fd_sc_hd__clkinv_2] \
+  [$db findMaster sky130_fd_sc_hd__clkinv_1]]
+
+proc leaf_timing {driver} {
+  set latest 0.0
+  set slew 0.0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
-  return $loads
+  return [list $latest $slew]
 }
+
+set ceiling 0.0
+foreach {region name} $::clock_tree_roots {
+  lassign [branch_range [$block findInst $name]] early late count
+  set ceiling [expr {max($ceiling, $late)}]
+}
+set ceiling [expr {$ceiling - $size_margin}]
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tree_* [$inst getName]] && [$inst getMaster] eq $leaf_master} { lappend leaves $inst }
+}
+foreach inst $leaves {
+  $inst setDoNotTouch 0
+  set kept $leaf_master
+  foreach master $smaller_leaves {
+    $inst swapMaster $master
+    lassign [leaf_timing $inst] latest slew
+    if {$latest > $ceiling - $guard || $slew > $leaf_slew} break
+    set kept $master
+  }
+  if {$kept ne [$inst getMaster]} { $inst swapMaster $kept }
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+set smaller 0
+set restored 0
+foreach inst $leaves {
+  if {[$inst getMaster] eq $leaf_master} continue
+  lassign [leaf_timing $inst] latest slew
+  if {$latest <= $ceiling && $slew <= $leaf_slew} {
+    incr smaller
+    continue
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $leaf_master
+  $inst setDoNotTouch 1
+  incr restored
+}
+estimate_parasitics -placement
+puts [format "leaf sizing: %d of %d leaves smaller, %d given back, ceiling %.3f ns" \
+  $smaller [llength $leaves] $restored $ceiling]
+
+# LEAF PAIRS
+# A leaf that is still more than pad_step ahead of the ceiling gets a
+# clkinv_2 pair in front of it, which delays its registers by about that much
+# without touching its neighbours. A pair that pushes its registers over the
+# ceiling, once the wires are estimated again, is taken out.
+set pad_step 0.22
+set pad_master [$db findMaster sky130_fd_sc_hd__clkinv_2]
+set padded {}
+foreach inst $leaves {
+  lassign [leaf_timing $inst] latest slew
+  if {$latest >= $ceiling - $pad_step} continue
+  lappend padded $inst [insert_pair $block $inst $pad_master "[$inst getName]_delay" 0]
+}
+estimate_parasitics -placement
+set removed 0
+set pad_cells {}
+foreach {inst cells} $padded {
+  lassign [leaf_timing $inst] latest slew
+  if {$latest <= $ceiling} {
+    set pad_cells [concat $pad_cells $cells]
+    continue
+  }
+  remove_pair $inst $cells
+  incr removed
+}
+estimate_parasitics -placement
+puts [format "leaf pairs: %d leaves delayed, %d pairs taken out again" \
+  [expr {[llength $padded] / 2 - $removed}] $removed]
 
 # BRANCH BALANCE
-# The tree builder balances each listed net alone, so the four gated trees and
-# the ungated branch of core_clk end at different latencies. Every branch but
-# the latest gets clkbuf_8 stages at its root for as long as its latest sink
-# stays within balance_margin of the latest branch's. The SRAM clock pins of
-# the macro branch, which spread over the whole die, are then padded one by one
-# up to the earliest arrival of the other branches.
-set balance_margin 0.03
-set coarse_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set pad_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
-set branches [dict create]
-foreach name {u_gate_checker u_gate_generator u_gate_macro u_gate_config} {
-  dict set branches $name [[[$block findInst $name.u_cell] findITerm GCLK] getNet]
+# Every branch has the same depth of the same inverters, so what differs is
+# the gate (the ungated branch has none) and the wires. Each branch but the
+# latest gets inverter pairs in front of its tree for as long as its latest
+# sink stays at or below the latest branch's natural latency, which is never
+# raised. A clkinv_16 pair is tried first, then a clkinv_4 pair.
+set pair_masters [list [$db findMaster sky130_fd_sc_hd__clkinv_16] [$db findMaster sky130_fd_sc_hd__clkinv_4]]
+set roots [dict create]
+foreach {region name} $::clock_tree_roots {
+  dict set roots $region [$block findInst $name]
 }
-dict set branches ungated [$block findNet core_clk_ungated]
 
-set latest_name ""
+set latest_region ""
 set latest 0.0
-dict for {name net} $branches {
-  lassign [branch_range $net] early late count
-  puts [format "branch %-16s %5d sinks, %.3f to %.3f ns before balance" $name $count $early $late]
+dict for {region root} $roots {
+  lassign [branch_range $root] early late count
+  puts [format "branch %-10s %5d sinks, %.3f to %.3f ns before balance" $region $count $early $late]
   if {$late > $latest} {
     set latest $late
-    set latest_name $name
+    set latest_region $region
   }
 }
 
-# A stage that would overshoot is taken out again, and one clkbuf_2 is tried
-# in its place.
-set floor $latest
-dict for {name net} $branches {
+set balance_cells {}
+dict for {region root} $roots {
+  if {$region eq $latest_region} continue
   set added 0
-  set master $coarse_master
-  while {$name ne $latest_name && $added < 12} {
-    set buffer [insert_clock_buffer $block $net [root_loads $net] $master "clock_balance_${name}_$added"]
+  set master_index 0
+  while {$master_index < [llength $pair_masters] && $added < 12} {
+    set master [lindex $pair_masters $master_index]
+    set cells [insert_pair $block $root $master clock_balance_${region}_$added $added]
     estimate_parasitics -placement
-    lassign [branch_range $net] early late
-    if {$late > $latest + $balance_margin} {
-      remove_clock_buffer $buffer
+    lassign [branch_range $root] early late
+    if {$late > $latest} {
+      remove_pair $root $cells
       estimate_parasitics -placement
-      if {$master eq $pad_master} break
-      set master $pad_master
+      incr master_index
       continue
     }
+    set balance_cells [concat $balance_cells $cells]
     incr added
   }
-  lassign [branch_range $net] early late count
-  if {$name ne "u_gate_macro"} { set floor [expr {min($floor, $early)}] }
-  puts [format "branch %-16s %2d buffers added, %.3f to %.3f ns" $name $added $early $late]
-}
 
-# Padding one pin speeds up the others on its net, so the pins are visited
-# until none is early. A pad that would overshoot is taken out again.
-set padded 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set changed 0
-  foreach iterm [branch_sinks [dict get $branches u_gate_macro]] {
-    if {[arrival $iterm] >= $floor - $balance_margin} continue
-    set name [string map {. _ [ _ ] _} "clock_pad_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_$padded"]
-    set buffer [insert_clock_buffer $block [$iterm getNet] [list $iterm] $pad_master $name]
-    estimate_parasitics -placement
-    if {[arrival $iterm] > $latest + $balance_margin} {
-      remove_clock_buffer $buffer
-      estimate_parasitics -placement
-      continue
-    }
-    incr padded
-    set changed 1
+  # The finer step is a smaller first inverter, which drives the tree's
+  # longest wire.
+  $root setDoNotTouch 0
+  set kept [$root getMaster]
+  foreach size {8 4} {
+    $root swapMaster [$db findMaster sky130_fd_sc_hd__clkinv_$size]
+    lassign [branch_range $root] early late
+    if {$late > $latest} break
+    set kept [$root getMaster]
   }
-  if {!$changed} break
+  $root swapMaster $kept
+  $root setDoNotTouch 1
+  lassign [branch_range $root] early late count
+  puts [format "branch %-10s %2d pairs added, first inverter [$kept getName], %.3f to %.3f ns" $region $added $early $late]
 }
-lassign [branch_range [dict get $branches u_gate_macro]] early late
-puts [format "macro clock pins padded with %d buffers to %.3f to %.3f ns, floor %.3f ns" $padded $early $late $floor]
+global_connect
+foreach inst [concat $pad_cells $balance_cells] { $inst setDoNotTouch 1 }
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which exists only now, so

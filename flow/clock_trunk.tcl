@@ -30,9 +30,9 @@ foreach iterm [$core_net getITerms] {
 
 # TRUNK
 # Placed inverters run north from the pin through the trunk channel, then east
-# to the hub, one every trunk_pitch um. A clkinv_16 stage costs about 0.14 ns
-# at ss against 0.3 ns for clkbuf_16, so four inverters put the gates' clock
-# pins at the planned 1.2 ns. The count must stay even.
+# to the hub, at most trunk_pitch um apart. A clkinv_16 stage costs about
+# 0.19 ns at ss against 0.3 ns for clkbuf_16, so four inverters put the gates'
+# clock pins at the planned 1.0 ns. The count must stay even.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set trunk_pitch 450.0
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
@@ -78,29 +78,195 @@ foreach gate $gates {
   incr row
 }
 
-# UNGATED BRANCH
-# One buffer at the hub drives the fifth branch, the registers that stay on the
-# free-running clock. Its tree is balanced to the gated leaves after the build.
-set ungated_root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_ungated_root]
-[$ungated_root findITerm A] connect $hub_net
-set ungated_net [odb::dbNet_create $block core_clk_ungated]
-[$ungated_root findITerm X] connect $ungated_net
-$ungated_net setSigType CLOCK
-foreach iterm $ungated_sinks { $iterm connect $ungated_net }
-place_at $block $ungated_root [expr {$hub_x - 12.0}] $hub_y
-lappend trunk_cells $ungated_root
+# REGIONAL TREES
+# Each of the five core_clk branches (four gates and the ungated registers)
+# gets a tree of clkinv_16 with clkinv_8 at the leaves, built here rather than
+# by the tree builder, because an inverter stage costs about 0.2 ns at ss
+# against 0.45 ns for a loaded clkbuf_16. Every branch has tree_depth
+# inverters from its root to each sink, an even count so the leaves see the
+# true clock. Because every branch uses the same cells and depth, their
+# latencies differ mainly by their wires, and flow/clock_repair.tcl balances
+# what remains with inverter pairs.
+set tree_depth 6
+set ::clock_tree_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set ::clock_leaf_master [$db findMaster sky130_fd_sc_hd__clkinv_8]
+set ::clock_tree_cells {}
 
-# The trunk is kept from repair, and a later global_connect skips cells that
-# are kept, so their supplies are joined here.
-global_connect
-foreach inst $trunk_cells { $inst setDoNotTouch 1 }
-
-# The tree builder moves these drivers, so their places are kept for
-# flow/clock_repair.tcl.
-set ::clock_hub_places {}
-foreach inst [concat $gates [list $ungated_root]] {
-  lappend ::clock_hub_places [$inst getName] {*}[$inst getLocation]
+proc sink_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
 }
+
+proc span {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign [lindex $item 1] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc compare_axis {axis first second} {
+  set a [lindex $first 1 $axis]
+  set b [lindex $second 1 $axis]
+  return [expr {$a < $b ? -1 : ($a > $b)}]
+}
+
+# Groups of equal count, cut across the longer side of their bounding box.
+proc split_items {items count} {
+  if {$count <= 1 || [llength $items] <= 1} { return [list $items] }
+  lassign [span $items] width height
+  set sorted [lsort -command [list compare_axis [expr {$width >= $height ? 0 : 1}]] $items]
+  set first_count [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * $first_count / double($count))}]
+  set cut [expr {max(1, min([llength $sorted] - 1, $cut))}]
+  return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [split_items [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+proc centre {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    lassign [lindex $item 1] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $items])}] [expr {round($sum_y / [llength $items])}]]
+}
+
+# LEAF CLUSTERS
+# Sinks are halved by location until a cluster holds at most leaf_size
+# registers within leaf_span of each other, so sparse regions get more
+# leaves rather than longer leaf wires. Each SRAM clock pin is a cluster of
+# its own and gets its own driver.
+set ::clock_leaf_size 20
+set ::clock_leaf_span [expr {100.0 * $dbu}]
+
+proc leaf_clusters {sinks} {
+  lassign [span $sinks] width height
+  set first [lindex $sinks 0 0]
+  set size [expr {[[[$first getInst] getMaster] isBlock] ? 1 : $::clock_leaf_size}]
+  if {[llength $sinks] <= $size && $width + $height <= $::clock_leaf_span} {
+    return [list [list $sinks [centre $sinks]]]
+  }
+  set clusters {}
+  foreach half [split_items $sinks 2] { set clusters [concat $clusters [leaf_clusters $half]] }
+  return $clusters
+}
+
+# A driver whose place falls on a macro goes to the nearest point just
+# outside that macro's halo, beyond the row of SRAM input drivers.
+set ::clock_macro_boxes {}
+set halo [expr {round(12.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::clock_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc clear_of_macros {x y master} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach box $::clock_macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x + $width <= $x_min || $x >= $x_max || $y + $height <= $y_min || $y >= $y_max} continue
+    set moves [list [list [expr {$x + $width - $x_min}] [expr {$x_min - $width}] $y] \
+      [list [expr {$x_max - $x}] $x_max $y] \
+      [list [expr {$y + $height - $y_min}] $x [expr {$y_min - $height}]] \
+      [list [expr {$y_max - $y}] $x $y_max]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# DRIVERS
+# One driver for a set of leaf clusters, and below it the drivers of its
+# parts, split at each level into as many parts as leave equal fanouts down
+# to one cluster a leaf. A driver stands at an equal share of the way from
+# its parent to the centre of its part, so a long way to a far group is cut
+# into equal hops instead of one long wire at the top.
+proc build_tree {block input clusters levels name place} {
+  set master [expr {$levels == 1 ? $::clock_leaf_master : $::clock_tree_master}]
+  set driver [odb::dbInst_create $block $master $name]
+  [$driver findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$driver findITerm Y] connect $output
+  lassign [clear_of_macros {*}$place $master] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  lappend ::clock_tree_cells $driver
+  if {$levels == 1} {
+    if {[llength $clusters] != 1} { error "leaf driver $name has [llength $clusters] clusters" }
+    foreach sink [lindex $clusters 0 0] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    return
+  }
+  set groups [expr {int(ceil(pow([llength $clusters], 1.0 / ($levels - 1)) - 1e-9))}]
+  set part 0
+  foreach group [split_items $clusters $groups] {
+    lassign [centre $group] centre_x centre_y
+    set share [expr {1.0 / ($levels - 1)}]
+    set child_x [expr {round($x + ($centre_x - $x) * $share)}]
+    set child_y [expr {round($y + ($centre_y - $y) * $share)}]
+    build_tree $block $output $group [expr {$levels - 1}] ${name}_$part [list $child_x $child_y]
+    incr part
+  }
+}
+
+# Sinks are register and SRAM clock pins only, so no other cell can hide
+# below a tree.
+proc tree_sinks {iterms} {
+  set sinks {}
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential]} {
+      error "clock tree sink [[$iterm getInst] getName] ([$master getName]) is no register"
+    }
+    lappend sinks [list $iterm [sink_place $iterm]]
+  }
+  return $sinks
+}
+
+set roots [list ungated $hub_net $ungated_sinks]
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  lappend roots [string map {u_gate_ ""} [lindex [split [$gate getName] .] 0]] $net [$net getITerms]
+}
+
+# The first inverter of each tree stands beside its gate, so the gate drives
+# a short wire and the tree's first stage drives the long one.
+set ::clock_tree_roots {}
+set row 0
+foreach {region input iterms} $roots {
+  set sinks [tree_sinks $iterms]
+  set clusters [leaf_clusters $sinks]
+  set place [list [expr {round(($hub_x + 32.0) * $dbu)}] [expr {round(($hub_y - 10.0 - 8.0 * $row) * $dbu)}]]
+  build_tree $block $input $clusters $tree_depth clock_tree_$region $place
+  lappend ::clock_tree_roots $region clock_tree_$region
+  puts "clock tree $region: [llength $sinks] sinks in [llength $clusters] leaf clusters"
+  incr row
+}
+
+# The trunk and the trees are kept from repair, and a later global_connect
+# skips cells that are kept, so their supplies are joined here.
+global_connect
+foreach inst [concat $trunk_cells $::clock_tree_cells] { $inst setDoNotTouch 1 }
+puts "clock trees: [llength $::clock_tree_cells] inverters"
 
 # FIFO ENTRY CLOCKS
 # The entry gates' nets get plain names, so the tree builder can be given them.
@@ -114,14 +280,10 @@ foreach inst [$block getInsts] {
 if {[llength $fifo_nets] != 6} { error "found [llength $fifo_nets] FIFO entry gates, expected 6" }
 
 # TREE NETS
-# The tree builder makes one tree per listed net and leaves the trunk alone.
-# Its own sink clusters keep the leaves' slew near 0.1 ns at ss, where larger
-# clusters of 40 saved no level and broke the 150 ps clock slew limit at tt.
-# Long wires, such as the SRAM clock nets across the die, get a buffer every
-# 400 um, since one clkbuf_16 otherwise drove 1.08 pF there.
-set gated_nets {}
-foreach gate $gates { lappend gated_nets [[[$gate findITerm GCLK] getNet] getName] }
-set tree_nets [concat $gated_nets core_clk_ungated rx_clk $fifo_nets ring_clk]
+# The tree builder makes the rx_clk trees, one for the free-running registers
+# and one for each FIFO entry gate, and the ring_clk tree. Its own sink
+# clusters keep the leaves' slew near 0.1 ns at ss.
+set tree_nets [concat rx_clk $fifo_nets ring_clk]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -distance_between_buffers 400 -clk_nets [join $tree_nets " "]]

@@ -18,7 +18,7 @@ proc place_group {names edge centre pitch notch_x notch_y} {
       }
       notch_inner {
         set y [expr {0.34 + round(($position - 0.34) / 0.68) * 0.68}]
-        place_pin -pin_name $name -layer met3 -location [list [expr {$notch_x + 1.0}] $y] -pin_size {2.0 0.3}
+        place_pin -pin_name $name -layer met3 -location [list [expr {$notch_x - 1.0}] $y] -pin_size {2.0 0.3}
       }
       west {
         set y [expr {0.34 + round(($position - 0.34) / 0.68) * 0.68}]

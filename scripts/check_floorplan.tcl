@@ -153,7 +153,7 @@ proc pin_edge {box} {
   if {[$box xMax] == [$die_box xMax]} { return east }
   if {[$box yMax] == [$die_box yMax]} { return north }
   if {[$box yMax] == $notch_bottom && [$box xMin] >= $notch_left} { return notch_lower }
-  if {[$box xMin] == $notch_left && [$box yMin] >= $notch_bottom} { return notch_inner }
+  if {[$box xMax] == $notch_left && [$box yMin] >= $notch_bottom} { return notch_inner }
   return inside
 }
 

@@ -2,7 +2,7 @@
 set target_corner ss_100C_1v60
 set insertion_targets {core_clk 3.5 rx_clk 3.0}
 set skew_targets {core_clk 0.6 rx_clk 0.5}
-set trunk_latency 1.2
+set trunk_latency 1.0
 set trunk_tolerance 0.25
 set regional_gates {u_gate_checker.u_cell u_gate_generator.u_cell u_gate_macro.u_cell u_gate_config.u_cell}
 set fifo_gate_count 6

@@ -90,10 +90,12 @@ include flow/eco.mk
 include scripts/views.mk
 
 # FULL SIGN-OFF
-# Rebuilds the layout, runs every sign-off check in both modes at ss, tt and
-# ff, writes the views, runs the own checks and their bad cases, and writes
-# runs/signoff_result.rst. Every step runs even after a failure.
+# Rebuilds the layout and its ECO, runs every sign-off check in both modes at
+# ss, tt and ff on the ECO's database, writes the views, runs the own checks
+# and their bad cases, and writes runs/signoff_result.rst. Every step runs
+# even after a failure.
 signoff: gds
+	$(MAKE) --no-print-directory eco
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
 # CI

@@ -1,10 +1,65 @@
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_lib $::env(SRAM_LIB)
+set eco_dir $::env(ECO_DIR)
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set start [clock seconds]
+
+proc step {name} {
+  puts "ECO: $name at [expr {[clock seconds] - $::start}] s"
+}
+
+proc figures {name} {
+  puts "ECO figures $name:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "ECO $name: setup endpoints [sta::endpoint_violation_count max],\
+    hold endpoints [sta::endpoint_violation_count min],\
+    slew pins [sta::max_slew_violation_count],\
+    load pins [sta::max_capacitance_violation_count]"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc extract {name} {
+  global rules eco_dir
+  define_process_corner -ext_model_index 0 X
+  foreach {corner extreme} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$extreme.calibre
+    write_spef $eco_dir/${name}_$extreme.spef
+  }
+  foreach {corner extreme} {slow max fast min} {
+    read_spef -corner $corner $eco_dir/${name}_$extreme.spef
+  }
+}
+
+# Cell masters and places, and the pins of every signal net, so the nets that
+# the repair touches can be found afterwards.
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
 
 # DESIGN AND TIMING
-# The routed database is extracted with the kit's maximum and minimum rules
-# for the slow and fast corners, as sign-off extracts it, so the repair sees
-# the slack and slew that sign-off reports.
 read_db $::env(ECO_INPUT)
 define_corners slow fast
 read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -14,66 +69,184 @@ read_liberty -corner fast $sram_lib
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 X
-foreach {corner extreme} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$extreme.calibre
-  write_spef $::env(ECO_DIR)/eco_$extreme.spef
-}
-foreach {corner extreme} {slow max fast min} {
-  read_spef -corner $corner $::env(ECO_DIR)/eco_$extreme.spef
-}
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-puts "before the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
-# KEPT CELLS
-# Every cell of the routed design stays where it is, and only the cells that
-# the repair adds or resizes are legalized.
 set block [ord::get_db_block]
 
+# PARASITICS
+# OpenRCX rewrites every wire it extracts. It joins the router's segments into
+# long paths with turns and drops the patch rectangles, and the detailed router
+# reads a turn onto a point with an extension as one diagonal segment
+# (DRT-1010). A copy of each wire is kept and put back after extraction.
+set kept {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  lappend kept $net $copy
+}
+extract before
+foreach {net copy} $kept {
+  $net destroyParasitics
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+unset kept
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+step "extraction"
+figures "before"
+puts "ECO before: antenna nets [check_antennas -report_file $eco_dir/antennas_before.rpt]"
+
+# REPAIR
+# Nets that the repair creates or changes get placement estimates, and every
+# other net keeps its extracted parasitics.
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 remove_fillers
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/route_setup.tcl
+est::set_parasitics_src placement
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+set cells_before [cell_state $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+
+# MACRO PIN ANTENNAS
+# A long met4 wire into an SRAM input stays over the side-area ratio however
+# many diodes the rounds add (one net of the base carries 55). Each such pin
+# gets a buffer of its own just outside the macro's halo, which leaves it a
+# short wire. The buffer is kept out of the timing repair.
+set report [open $eco_dir/antennas_before.rpt]
+set macro_pins {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]
+      && [[[$block findInst $inst_name] getMaster] isBlock]} {
+    lappend macro_pins $inst_name $pin_name
+  }
+}
+close $report
+set dbu [$block getDbUnitsPerMicron]
+set offset [expr {10 * $dbu}]
+set antenna_buffers {}
+foreach {inst_name pin_name} $macro_pins {
+  set macro [$block findInst $inst_name]
+  set pin_box [[$macro findITerm $pin_name] getBBox]
+  set outline [$macro getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edges [lsort -integer -index 0 [list \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $offset}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $offset}] $y] \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $offset}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $offset}]]]]
+  lassign [lindex $edges 0] distance x y
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name eco_antenna \
+    -load_pins [get_pins $inst_name/$pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set buffer [sta::sta_to_db_inst $buffer]
+  $buffer setDoNotTouch 1
+  lappend antenna_buffers $buffer
+  puts "ECO: [$buffer getName] drives $inst_name/$pin_name"
 }
 
-# REPAIR
+# TIMING
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
+foreach buffer $antenna_buffers {
+  $buffer setDoNotTouch 0
+}
+step "repair"
 
-detailed_placement
+# LEGALIZATION
+# Only the cells that the repair added or resized are placed again. Every
+# other placed cell is locked for the legalizer and unlocked afterwards.
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step "legalization"
+
+# CHANGED NETS
+# A net keeps its wires unless its pins changed or a cell on it was resized or
+# moved.
+set cells_after [cell_state $block]
+set pins_after [net_pins $block]
+set changed {}
+dict for {name pins} $pins_after {
+  set net [$block findNet $name]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    if {![dict exists $cells_before $inst] || [dict get $cells_before $inst] ne [dict get $cells_after $inst]} {
+      lappend changed $net
+      break
+    }
+  }
+}
+puts "ECO: [llength $changed] nets changed"
+
+if {[llength $changed] == 0 && [check_antennas] == 0} {
+  # Nothing to repair, so the routed database is passed on as it was read.
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+  step "unchanged copy"
+  exit
 }
 
-# ROUTED AGAIN
-# Every signal net loses its detailed wires and is routed again, globally and
-# in detail. Routing only the changed nets and those on macro pins stopped
-# the detailed router on diagonal joins that it had written itself and could
-# not read back (DRT-1010, runs/eco_first.rst).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-puts "ECO: $rerouted nets to route again"
-global_route -congestion_iterations 30
+global_route -end_incremental
+step "global routing"
 
 # DETAILED ROUTING
-# Antennas are only reported here. A repair round in this session left
-# diagonal wires that the next detailed route refused (DRT-1010).
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
-check_antennas
+set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+step "detailed routing"
 
+# ANTENNAS
+# Repair rounds as in the flow's own route stage.
+set rounds 5
+set round 0
+while {[check_antennas] > 0 && $round < $rounds} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+set antennas [check_antennas]
+set violations [drt::detailed_route_num_drvs]
+step "antenna rounds ($round)"
+puts "ECO after: antenna nets $antennas, routing violations $violations"
+if {$antennas > 0 || $violations > 0} {
+  utl::error FLW 80 "ECO left $antennas antenna nets and $violations routing violations."
+}
+
+# RESULT
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
+check_placement
 write_db $::env(ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+if {![file exists $::env(ECO_OUTPUT)]} {
+  utl::error FLW 81 "ECO database $::env(ECO_OUTPUT) was not written."
+}
+step "database written"
+
+# The result is extracted after it has been written, since extraction
+# rewrites its wires.
+extract after
+figures "after"
+step "done"

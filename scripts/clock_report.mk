@@ -1,4 +1,4 @@
-FINAL_ODB ?= build/flow/results/sky130hd/wadebridge_bert/base/6_final.odb
+FINAL_ODB ?= build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb
 FLOW_HOME ?= /opt/orfs/flow
 CLOCK_PARASITICS ?= build/signoff/full/parasitics
 SPEF_SS ?= $(CLOCK_PARASITICS)/ss_100C_1v60.spef

@@ -1,4 +1,4 @@
-FINAL_ODB ?= build/flow/results/sky130hd/wadebridge_bert/base/6_final.odb
+FINAL_ODB ?= build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb
 SPEF_TT ?= build/signoff/full/parasitics/tt_025C_1v80.spef
 IDLE_POWER_DIR ?= build/idle_power
 IDLE_POWER_TABLE ?= $(IDLE_POWER_DIR)/idle_power.txt

@@ -1,5 +1,5 @@
 # Paths are relative to the repository root.
-FINAL_ODB ?= build/flow/results/sky130hd/wadebridge_bert/base/6_final.odb
+FINAL_ODB ?= build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb
 SCAN_CHAINS ?= build/flow/results/sky130hd/wadebridge_bert/base/scan_chains.txt
 SCAN_FLUSH_BUILD ?= build/scan_flush
 SCAN_FLUSH_THREADS ?= 4

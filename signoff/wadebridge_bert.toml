@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/sky130hd/wadebridge_bert/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/wadebridge_bert/base/6_final.odb"
-gds = "build/flow/results/sky130hd/wadebridge_bert/base/6_final.gds"
+odb = "build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb"
+gds = "build/flow/results/sky130hd/wadebridge_bert/eco/6_final.gds"
 
 [[mode]]
 name = "func"

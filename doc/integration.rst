@@ -1,0 +1,532 @@
+Wadebridge-BERT integration
+===========================
+
+Wadebridge-BERT is a hard block of the tester ASIC, one copy for each of the card's four 25G ports.
+Each copy is an L that wraps its port's OTN mapper, which sits in the notch at the northeast corner of the block's bounding box.
+The block is built flat in sky130hd with nine SRAM macros inside, and signals use met1 to met4 only.
+The ports themselves are specified in ``doc/interface.rst``.
+
+Every measured figure is collected in `Figures of the last run`_, so that one section changes when the closure run replaces them.
+The release run has not happened yet.
+
+Views
+-----
+
+``make views`` writes the views from the final database into ``build/views``, and ``make views-only`` does the same without running the flow first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``wadebridge_bert.gds``
+     - final layout with fill
+   * - ``wadebridge_bert.lef``
+     - abstract: signal pins on the L's edges, met1 to met4 obstructed over the L, met5 free but for the supply straps, which are the ``VDD`` and ``VSS`` pins
+   * - ``wadebridge_bert.v``, ``wadebridge_bert_pg.v``
+     - netlist without and with supply pins, physical-only cells left out
+   * - ``wadebridge_bert_<corner>.spef``
+     - parasitics from OpenRCX with the kit's rules, maximum at ss, nominal at tt and minimum at ff
+   * - ``wadebridge_bert_<corner>.lib``
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``wadebridge_bert_func.sdc``, ``wadebridge_bert_shift.sdc``
+     - block constraints of each mode, resolved against this layout
+   * - ``wadebridge_bert_scan_chains.txt``
+     - chain, clock, scan input, scan output and length of each chain, then every chain's flops in shift order
+   * - ``wadebridge_bert_clocks.rst``
+     - insertion and skew of each clock region at the three corners
+   * - ``readback.rst``
+     - the views loaded as integration loads them, and the models' port timing against flat timing
+
+The timing models come from ``write_timing_model`` with the functional constraints, with the mode's case analysis left out so that the test ports have arcs too.
+Each input has setup and hold arcs against its clocks, each output a clock-to-output arc as a table over load, and ``scan_en`` a combinational arc to the ``scan_out`` ports.
+Each clock pin carries its minimum and maximum insertion as clock tree path arcs.
+The model has no driving cell in it, so the chip's own driver is counted once.
+
+Note that ``write_timing_model`` sets the SDC's derates aside and gives an output one clock-to-output table for both the early and the late path.
+The models are therefore as the block times without on-chip variation, and an output's early time reads late.
+The read-back states both effects at every port, and the chip must keep them as margin on the port budgets (`Figures of the last run`_).
+The SRAM has a typical Liberty view only, so every figure through a macro, at ss and ff in particular, is an estimate.
+
+Outline
+-------
+
+The frozen outline is a box of 2,661.12 um less its northeast quarter, a notch of 1,330.56 um square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corners (um), counterclockwise from the origin
+   * - die
+     - (0, 0), (2661.12, 0), (2661.12, 1330.56), (1330.56, 1330.56), (1330.56, 2661.12), (0, 2661.12)
+   * - core
+     - (10.12, 10.88), (2651.00, 10.88), (2651.00, 1319.68), (1320.44, 1319.68), (1320.44, 2650.24), (10.12, 2650.24)
+
+The layout of the last run still has the first outline, a box of 2,563.2 um with a notch of 1,281.6 um, and the views are built from it until the frozen outline is laid out.
+
+The LEF gives the bounding box as the macro's size.
+The kit's technology LEF has no ``OVERLAP`` layer, so the L is stated by the obstructions, which cover the two rectangles of the L on every layer from the wells to met4 and leave the notch empty.
+A placer that checks overlap by bounding box must be told that the mapper may sit in the notch.
+
+Orientations
+~~~~~~~~~~~~
+
+The rows, the met1 rails and the met5 straps of the block run east to west, so a copy may be mirrored but not turned by 90 degrees (``SYMMETRY X Y``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - notch
+     - receive pins
+     - transmit pins
+     - ``core_clk`` entry
+     - ring, test and scan pins
+   * - R0
+     - northeast
+     - notch's lower edge, facing north
+     - notch's inner edge, facing east
+     - south edge
+     - west edge
+   * - MY
+     - northwest
+     - notch's lower edge, facing north
+     - notch's inner edge, facing west
+     - south edge
+     - east edge
+   * - MX
+     - southeast
+     - notch's upper edge, facing south
+     - notch's inner edge, facing east
+     - north edge
+     - west edge
+   * - R180
+     - southwest
+     - notch's upper edge, facing south
+     - notch's inner edge, facing west
+     - north edge
+     - east edge
+
+A mirror reverses the bit order along the edges that it flips: MY runs the receive bus from east to west, and MX runs the transmit bus from north to south.
+The four copies can take any of the four orientations, and each mapper faces its copy's notch edges.
+
+Keep-outs and halos
+~~~~~~~~~~~~~~~~~~~
+
+- The block keeps 10.12 um at its sides and 10.88 um at its top and bottom between the die edge and its rows, and only the pin stubs lie in that margin.
+- Chip routing stays off met1 to met4 over the L. The pins are 2 um stubs on the edges, reached from outside.
+- Chip cells keep a halo of 5 um around the L, as the block keeps around its own macros, so that pin access and well spacing hold on both sides.
+- The notch belongs to the mapper, and no part of the block may lie in it (see `Open items`_ for the transmit pins of the last layout).
+
+Pins
+----
+
+Each bus lies in bit order along its edge, within 700 um of the edge's middle.
+The port budgets are measured from the clock edge at the block's registers, at the mean arrival of that clock (``wadebridge_bert_func.sdc`` names the register for each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge (R0)
+     - layer and pitch
+     - budget in ``func``
+   * - receive
+     - ``rx_data[255:0]``, ``rx_clk`` and ``rx_rst_n`` between bits 127 and 128, ``rx_valid``, ``rx_sof``, ``rx_eof``, ``rx_chan[4:0]``, ``rx_bytes[5:0]``
+     - notch's lower edge, west to east
+     - met2, 2.3 um
+     - input 4.6 ns after ``rx_clk``, held 0 ns
+   * - transmit request
+     - ``tx_req``, ``tx_req_chan[4:0]``
+     - notch's inner edge, south to north, first
+     - met3, 2.04 um
+     - input 4.1 ns after ``core_clk``, held 0 ns
+   * - transmit beat
+     - ``tx_valid``, ``tx_sof``, ``tx_eof``, ``tx_chan[4:0]``, ``tx_bytes[5:0]``, ``tx_data[255:0]``
+     - notch's inner edge, after the requests
+     - met3, 2.04 um
+     - output 4.6 ns before ``core_clk``, held 0 ns
+   * - register ring
+     - ``ring_clk``, ``ring_rst_n``, ``ring_capture``, ``ring_shift``, ``ring_update``, ``ring_tdi``, ``ring_tdo``
+     - west edge, south to north, at the mid-height channel
+     - met3, 5.44 um
+     - input 20 ns after ``ring_clk``, output 18 ns before it
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - west edge, after the ring
+     - met3, 5.44 um
+     - input 20 ns, output 18 ns, against each chain's clock in ``shift``
+   * - core clock and reset
+     - ``core_rst_n``, ``core_clk``
+     - south edge, in the trunk channel
+     - met2, 10 um
+     - ``core_rst_n`` within one ``rx_clk`` period
+
+The budgets were closed with these assumptions about the chip side:
+
+- every input driven by a ``sky130_fd_sc_hd__buf_4``, and the three clock inputs by a ``sky130_fd_sc_hd__clkbuf_8``;
+- 10 fF on every output, and 20 fF on ``ring_tdo`` and ``scan_out``;
+- setup uncertainty of 0.3 ns on ``core_clk`` and ``rx_clk``, 1.0 ns on ``ring_clk``, and 50 ps of hold uncertainty on all three;
+- cell and net derates of 0.95 and 1.05, and 0.90 and 1.10 on the SRAM, with its setup and hold times 10% longer.
+
+In ``shift`` every port has 20 ns for inputs and 18 ns for outputs at 40 ns.
+``scan_in`` and ``scan_out`` of chains 0 to 9 are timed against ``core_clk``, chain 10 against ``rx_clk`` and chain 11 against ``ring_clk``.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and the block synchronizes every crossing itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - from
+     - entry
+   * - ``core_clk``
+     - 10.24 ns
+     - 40 ns
+     - chip clock generator
+     - south edge, trunk channel
+   * - ``rx_clk``
+     - 10.238 ns (10.24 ns +100 ppm)
+     - 40 ns
+     - mapper, its recovered clock
+     - middle of the receive bus
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - chip's register ring
+     - west edge
+
+``core_clk`` runs from its pin north in the trunk channel and then east to the hub beside the notch corner, through four ``clkinv_16``.
+At the hub it reaches four regional gates (checker, generator, macros, configuration) and a ``clkbuf_16`` that drives the ungated branch.
+Each gate and the ungated branch then drive a tree of their own.
+``rx_clk`` has one tree and six FIFO entry gates, and ``ring_clk`` one tree.
+
+The mapper's flops that talk to the block must see their clock edge when the block's registers see theirs, at the mean arrival of that clock.
+An offset of the mapper's tree from that time is taken from the setup margin of an interface and given to its hold margin, or the other way round.
+For ``rx_clk``, which the mapper sends to the block, this means the mapper's launch flops are clocked later than the block's ``rx_clk`` pin by the block's ``rx_clk`` mean arrival.
+For ``core_clk`` the chip's tree must reach the mapper's request and beat flops at the block's ``core_clk`` mean arrival after the block's pin.
+The block's own port registers lie close to that mean, and their spread (the port register skew) is given with the mean arrivals.
+
+The chip's tree for ``core_clk`` ends at the block's pin, and the block's insertion comes on top of it.
+The per-region insertion and skew are in `Figures of the last run`_.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.8 V, and its grid is that of the plan:
+
+- met1 rails of 0.48 um on every row;
+- met4 stripes of 1.6 um, north to south, at a pitch of 27.14 um from 13.57 um;
+- met5 straps of 1.6 um, east to west across each arm of the core, ``VSS`` from 13.6 um above the core's lower edge and ``VDD`` 13.6 um above each ``VSS``, each net at a pitch of 27.2 um;
+- the SRAMs' ``vccd1`` and ``vssd1`` rings on met4, strapped by met5.
+
+The met5 straps are the block's only supply pins.
+The chip's met5 runs the same way as the block's straps, so the chip's straps meet them end to end, at the block's 27.2 um pitch for each net.
+They land at the west ends of all straps and at the east ends of the south arm's straps, which lie at the core edge, 10.12 um inside the outline.
+The straps of the north arm end at the notch and can be fed from the west only.
+Between the block's straps met5 is free for the chip's own straps.
+A mirrored copy carries its straps with it, so the chip takes the strap offset from each copy's own lower edge (R0 and MY) or upper edge (MX and R180).
+
+The chip's drop budget is 3% of 1.8 V, 54 mV, on each rail from its supply to any cell.
+The block's own drop from its met5 straps down and the drop along the straps add, so the straps and the chip grid get the 3% less the block's share.
+We estimate the strap share for straps fed at their ends only, with the block's current spread evenly over the strap length:
+
+- a south-arm strap runs 2,640.9 um, 1,650.6 squares of met5 at 0.0285 ohm per square, or 47.0 ohm, and fed from both ends it drops I x R / 8;
+- a north-arm strap runs 1,310.3 um, 23.3 ohm, and fed from the west only it drops I x R / 2;
+- each net has about 191,000 um of strap, 48 straps in the south arm and 49 in the north arm, so a south-arm strap carries 1.38% and a north-arm strap 0.69% of the block's current.
+
+Both kinds of strap then drop about the same, and the result at the last run's power is in `Figures of the last run`_.
+
+Resets and test
+---------------
+
+Each reset asserts asynchronously and is released inside the block on the second rising edge of its own clock.
+The synchronizers need their clocks running, so the chip must run all three clocks while the resets are released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized in
+     - after release
+   * - ``core_rst_n``
+     - ``core_clk`` and ``rx_clk``, seen in ``ring_clk``
+     - the block clears its memories for 256 ``core_clk`` cycles, and ``STATUS`` bit 0 reads 1 when that ends
+   * - ``rx_rst_n``
+     - ``rx_clk``
+     - receive beats are taken from the third ``rx_clk`` edge
+   * - ``ring_rst_n``
+     - ``ring_clk``, seen in ``core_clk``
+     - the ring node takes commands
+
+At power-up we assert all three, start the clocks, and release them in any order, since each side watches the other's reset.
+A ring command before the clearing ends is refused with its error bit set, so software polls ``STATUS`` until it reads ready before enabling any channel.
+A reset of one side alone is safe at any time, with the effects listed in ``doc/interface.rst``.
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation, and ``scan_out`` is then 0.
+In ``shift`` both are 1, every clock runs at 25 MHz (40 ns), the clock gates pass the clock through their test pin and the raw resets bypass their synchronizers.
+Each chain stays inside one clock domain, so the chip must supply ``rx_clk`` and ``ring_clk`` at 25 MHz in ``shift`` as well.
+
+The chains are being changed to full scan with 12 chains: 9 on ``core_clk`` of 1,024 or 1,025 flops, 2 on ``rx_clk`` of 948 or 949 and 1 on ``ring_clk`` of 167.
+A load at 25 MHz then takes 1,025 cycles, 41 us.
+The chain list of each layout, with the shift order, is ``wadebridge_bert_scan_chains.txt`` of that layout's views.
+
+Power
+-----
+
+Power figures are in `Figures of the last run`_, per port and for the card's four ports.
+The block is idle when no channel is enabled on either side and the receive bus is idle, and its clock gates then hold its regions still.
+Every power figure includes the SRAMs through their typical view and is an estimate.
+
+Figures of the last run
+-----------------------
+
+Unless stated, the figures below come from ``make signoff`` on the layout of commit ``e30fe55`` (``runs/signoff_result.rst``, ``runs/second_pass.rst``), on the first outline and with chains of the present plan.
+They will be replaced after the closure run.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion and skew in ns from the clock pin, from the clock report of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and region
+     - flops and SRAM pins
+     - ss insertion
+     - ss skew
+     - tt insertion
+     - tt skew
+     - ff insertion
+     - ff skew
+   * - ``core_clk``, all (estimate)
+     - 9,239 and 18
+     - 4.533
+     - 0.889
+     - 2.506
+     - 0.459
+     - 1.659
+     - 0.285
+   * - ``core_clk``, ungated
+     - 136
+     - 4.349
+     - 0.109
+     - 2.431
+     - 0.065
+     - 1.642
+     - 0.046
+   * - ``core_clk``, checker gate
+     - 4,852
+     - 4.153
+     - 0.509
+     - 2.318
+     - 0.271
+     - 1.542
+     - 0.166
+   * - ``core_clk``, configuration gate
+     - 675
+     - 4.307
+     - 0.122
+     - 2.373
+     - 0.070
+     - 1.579
+     - 0.043
+   * - ``core_clk``, generator gate
+     - 3,576
+     - 4.021
+     - 0.258
+     - 2.217
+     - 0.150
+     - 1.470
+     - 0.096
+   * - ``core_clk``, macro gate (estimate)
+     - 18 SRAM pins
+     - 4.533
+     - 0.614
+     - 2.506
+     - 0.331
+     - 1.659
+     - 0.234
+   * - ``rx_clk``, all
+     - 1,909
+     - 2.603
+     - 0.302
+     - 1.439
+     - 0.149
+     - 0.951
+     - 0.093
+   * - ``ring_clk``, all
+     - 177
+     - 1.440
+     - 0.040
+     - 0.819
+     - 0.029
+     - 0.543
+     - 0.021
+
+The rows marked as estimates end at SRAM clock pins, whose load comes from the typical view.
+The four regional gates' clock pins see the edge at 0.91 ns at ss, 0.53 ns at tt and 0.37 ns at ff.
+The targets at ss are an insertion of 3.5 ns and a skew of 0.6 ns for ``core_clk``, and 3.0 ns and 0.5 ns for ``rx_clk``.
+
+The mean clock arrivals, against which the port budgets are measured and which the mapper's tree must match, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - ``core_clk``
+     - 3.80
+     - 2.11
+     - 1.40
+   * - ``rx_clk``
+     - 2.31
+     - 1.28
+     - 0.85
+   * - ``ring_clk``
+     - 1.35
+     - 0.77
+     - 0.51
+
+The port registers lie within 0.25 ns of their clock's mean arrival (port register skew of the sign-off ``clocks`` check).
+
+Supplies and power
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one port
+     - card of four ports
+     - source
+   * - static drop of the block alone, from its met5 straps, at 167 mW with 8.4 mW per SRAM (lower at 5 mW per SRAM)
+     - 0.75 mV (0.04%)
+     -
+     - sign-off ``ir``, estimate
+   * - left of the chip's 3% for the straps and the chip grid
+     - 2.96% (53.2 mV)
+     -
+     - 3% less the block's drop
+   * - drop along an end-fed met5 strap, at 167 mW
+     - 7.5 mV (0.42%), 1.28 mA on a south-arm strap and 0.64 mA on a north-arm strap
+     -
+     - estimate of `Supplies`_
+   * - full load, sign-off workload
+     - 167.0 mW, of which 76.0 mW SRAM and 36.3 mW clock
+     - 668 mW
+     - sign-off ``power``, estimate
+   * - full load at tt, bench workload window
+     - 149.1 mW (115.3 mW cells, 33.8 mW SRAM)
+     - 596 mW
+     - idle power check, estimate
+   * - idle at tt
+     - 6.94 mW (6.85 mW cells, 0.09 mW SRAM)
+     - 27.8 mW
+     - idle power check, estimate
+   * - idle share of full load
+     - 4.7% in all, 5.9% of the cells
+     - the same
+     - idle power check
+
+Scan chains
+~~~~~~~~~~~
+
+The layout has chains 0 to 9 on ``core_clk`` with 921 or 922 flops, chain 10 on ``rx_clk`` with 283 and chain 11 on ``ring_clk`` with 167, the FIFO entries left off the chains.
+
+Timing model margins
+~~~~~~~~~~~~~~~~~~~~
+
+These come from the read-back of ``make views`` on the final database of that run.
+The derate cost is the slack that the block's own derates take at a port in flat timing, which the models leave out.
+The model error is how much later the model's early clock-to-output is than flat timing, where the model's one table serves both paths.
+Inputs agree with flat timing to within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ss setup (ns)
+     - ss hold (ns)
+     - ff setup (ns)
+     - ff hold (ns)
+   * - receive
+     - 0.18
+     - 0.17
+     - 0.06
+     - 0.06
+   * - transmit request
+     - 0.27
+     - 0.27
+     - 0.10
+     - 0.10
+   * - transmit beat
+     - 0.25
+     - 0.23 + 0.04 model error
+     - 0.09
+     - 0.08 + 0.02 model error
+   * - register ring
+     - 0.28
+     - 0.14 + 0.03 model error
+     - 0.10
+     - 0.05 + 0.01 model error
+   * - test and scan
+     - 0.87
+     - 0.33 + 0.08 model error
+     - 0.33
+     - 0.12 + 0.03 model error
+
+Pending sign-off items
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block is not signed off.
+These rows stand on the pending list of the last sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - setup, ``func`` at ss
+     - -0.202 ns on 34 of 24,527 endpoints (TNS -3.04 ns), inside the generator
+     - 0
+   * - hold at ff, ``func`` and ``shift``
+     - -0.0001 ns on one scan shift link inside the generator
+     - 0
+   * - slew and load at ss
+     - 113 pins over the slew limit, 2 over their load (SRAM data inputs, SRAM clock pins, the ``test_mode`` net at the gates' test pins, one long net)
+     - 1.5 ns and the Liberty's limits
+   * - clock pin slew at tt
+     - 271 ps on 1 of 11,325 clock pins
+     - 150 ps
+   * - antennas
+     - 2 nets on SRAM data inputs, 1% and 3% over the ratio
+     - none
+   * - ``core_clk`` insertion and skew, gate latency (clock report)
+     - 4.533 ns and 0.889 ns at ss, gates at 0.91 ns
+     - 3.5 ns and 0.6 ns, gates within 0.25 ns of the planned trunk latency
+   * - utilization over the L
+     - 49.5% on the first outline, 45.9% planned on the frozen one
+     - 46 +/- 2%
+
+The port budgets and the port register skew were met at every corner.
+In the same layout the transmit pins lie in the notch, 1 um east of its inner edge, and the abstract check of ``make views`` fails on all 276 of them.
+
+Open items
+----------
+
+- The frozen outline and the full-scan chains are not laid out yet, so pin positions, strap positions and every figure of the last run will move.
+- ``flow/pins.tcl`` places the transmit pins at the notch's x plus 1 um, inside the notch. They must move to the west side of the edge before the views can be handed off.
+- The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
+- The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.

@@ -9,3 +9,10 @@ set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
+
+# CLOCK LAYERS
+# The scripted trees give core_clk about 3,200 nets, most of them short leaf
+# nets. Held to met3 and met4, as the platform holds clock nets, they left 62
+# overflows there beside the west macro column (GRT-0116), so clock nets may
+# use met2 as well.
+set_routing_layers -clock met2-met4

@@ -1,0 +1,76 @@
+Scripted inverter trees for core_clk
+====================================
+
+The second full pass missed every ``core_clk`` clock target (runs/second_pass.rst).
+Its clock report at ss read insertion 4.53 ns against 3.5 ns, skew 0.89 ns against 0.6 ns, and the gates' clock pins at 0.91 ns against the planned 1.2 ns.
+This record covers the third attempt, which differs in kind from the two in runs/clock_tree.rst: the branches below the hub are no longer built by the tree builder.
+
+Causes
+------
+
+We read the routed clock paths of the second pass with the sign-off extraction at ss::
+
+   clock_trunk_3/Y (sky130_fd_sc_hd__clkinv_16)              0.110    0.910 ^
+   u_gate_checker.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)   0.595    1.505 ^
+   clkbuf_0_checker_clock/X (sky130_fd_sc_hd__clkbuf_16)     0.534    2.039 ^
+   clkbuf_1_1_0_checker_clock/X (sky130_fd_sc_hd__clkbuf_16) 0.520    2.559 ^
+   clkbuf_3_6_0_checker_clock/X (sky130_fd_sc_hd__clkbuf_16) 0.477    3.036 ^
+   clkbuf_5_25__f_checker_clock/X (sky130_fd_sc_hd__clkbuf_16) 0.578  3.614 ^
+   clkbuf_leaf_145_checker_clock/X (sky130_fd_sc_hd__clkbuf_16) 0.466 4.079 ^
+
+The review's three causes, checked against these figures:
+
+- The padded branches ended after the checker's leaves.
+  Confirmed: the ungated branch (4.24 to 4.35 ns), the configuration branch (4.19 to 4.31 ns) and the SRAM clock pins (3.92 to 4.53 ns) all ended after the checker's latest leaf (4.15 ns), so the clkbuf_8 chains and pads set the insertion, not the checker.
+- The checker's tree takes 2.6 ns below its gate.
+  Confirmed: five ``clkbuf_16`` levels at 0.47 to 0.58 ns each, 2.57 ns in all, and the generator gate's output slew was 0.61 ns on its long wire.
+- The macro branch's top buffer drives 1.07 pF and the SRAM clock pins see 2.2 ns.
+  Confirmed in the second pass's electrical report; the tree builder gave the nine macros one net per level across the die.
+
+Fix
+---
+
+``flow/clock_trunk.tcl`` now builds every ``core_clk`` branch below the hub as an inverter tree of its own, and ``flow/clock_repair.tcl`` sizes and balances it (doc/plan.rst, Clock trunk and trees).
+Each branch has six inverters from its gate to each sink, one ``clkinv_16`` beside the gate and the rest placed at equal shares of the way to the centre of each part, down to leaf clusters of at most 20 registers within 100 um, or one SRAM clock pin.
+Early leaves get a smaller inverter or a ``clkinv_2`` pair in front, and whole branches get ``clkinv_16`` pairs up to the latest branch's own latency.
+
+Trials
+------
+
+Each trial is the tree step alone (the flow's ``do-4_1_cts``) with ss Liberty and placement estimates, the arrivals with the 5% derate.
+The first four ran on the placement of the first outline and the last two on the frozen one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - ``core_clk`` sinks (ns)
+     - latest branch
+     - finding
+   * - inverter trees split by sink count, drivers at group centres
+     - 2.01 to 4.45
+     - macro, 4.45
+     - the 18 SRAM pins shared one leaf (the leaf size of 20 applied to them), hpwl 4.9 mm
+   * - one SRAM pin a leaf
+     - 2.81 to 4.21 before balance
+     - macro, 4.18
+     - the top nets of the macro branch spanned 2.5 mm with slews of 0.6 ns
+   * - leaf clusters by count and span, drivers spaced along the way
+     - 2.76 to 3.31 at global route (placement estimates 2.84 to 3.26)
+     - macro
+     - global-route parasitics moved the branches by -0.08 to +0.05 ns
+   * - sizing every level by the arrival below it
+     - 2.79 to 3.35
+     - checker
+     - timing after a cell swap kept the old pin places and read up to 0.5 ns early over a branch, so the sizing overshot; set aside
+   * - leaf sizing only, frozen placement
+     - 2.84 to 3.33
+     - checker
+     - the checker's own spread of 0.49 ns remained, from leaf clusters near their parents
+   * - leaf sizing and leaf pairs, frozen placement
+     - 2.94 to 3.35
+     - checker
+     - the flow's tree step of commit ``23948b6``
+
+The last row is what the full run routes.
+Its figures after routing, from the clock report of ``make signoff``, are in runs/signoff_result.rst and in the table below once that run ends.

@@ -16,3 +16,11 @@ set_global_routing_layer_adjustment met4 0.15
 # overflows there beside the west macro column (GRT-0116), so clock nets may
 # use met2 as well.
 set_routing_layers -clock met2-met4
+
+# SRAM INPUT DRIVERS
+# The drivers beside the SRAM inputs are kept through placement and the tree
+# step, so that repair does not take them out. The router's repair refuses to
+# buffer a net whose loads are kept (RSZ-3006), so they are released here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_sram_*_driver [$inst getName]]} { $inst setDoNotTouch 0 }
+}

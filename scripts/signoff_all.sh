@@ -35,6 +35,7 @@ signoff_job=$!
 
 # HAND-OFF VIEWS
 step views make --no-print-directory views NUM_CORES=2
+step views-case make --no-print-directory views-case
 
 # OWN CHECKS AND THEIR BAD CASES
 step floorplan make --no-print-directory check-floorplan-final NUM_CORES=2

@@ -6,6 +6,7 @@ from pathlib import Path
 
 OWN_STEPS = [
     ("views", "hand-off views"),
+    ("views-case", "read-back bad case fails"),
     ("floorplan", "floorplan, utilization over the L and scan chains on the routed database"),
     ("floorplan-case", "bad floorplan case fails"),
     ("four-state", "four-state simulation after each reset"),
@@ -26,7 +27,7 @@ MAIN_FIGURES = [
 ]
 
 
-VERDICT = re.compile(r"^(PASS |FAIL |FLOORPLAN CHECK|FOUR-STATE|SCAN FLUSH|CLOCK REPORT|IDLE POWER)")
+VERDICT = re.compile(r"^(PASS |FAIL |FLOORPLAN CHECK|FOUR-STATE|SCAN FLUSH|CLOCK REPORT|IDLE POWER|READBACK)")
 
 
 def verdict_line(path):

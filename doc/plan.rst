@@ -108,6 +108,19 @@ A write latched at edge *k* is visible to a read latched at edge *k* + 1 or late
 A read and a write of one word latched on the same edge give an undefined read.
 Every read of per-stream state is therefore forwarded from every write latched at or after the read's edge, until its data is used.
 
+Macro pins
+~~~~~~~~~~
+
+The kit's Liberty view of the macro is typical only (tt, 1.8 V, 25 C), and its input timing tables stop at 0.04 ns of input slew, which no cell meets at ss on a wire of any length.
+Every data, address, mask and select input of each macro is therefore driven by a ``buf_4`` placed 7 um outside the macro at its pin, so the long net ends at that cell and the pin sees a short wire.
+Each SRAM clock pin has its own leaf inverter of the clock tree in the same way.
+Setup, hold and slew at the macro's pins beyond the view's table are extrapolated by the timing tools and are estimates, as is every figure at ss and ff through a macro.
+
+The kit's LEF of the macro gives its pins no antenna data, so the flow reads a copy in which every input pin carries an ``ANTENNAGATEAREA``.
+The figure is the total W x L of the transistor gates that the pin's net reaches through wire alone in the kit's SRAM macro netlist for ``sky130_sram_1kbyte_1rw1r_32x256_8``, found by ``scripts/sram_antenna_lef.py``.
+That is 0.6 um\ :sup:`2` on the data, address, write-mask, chip-select and write-enable pins, each of which drives one input flip-flop, and 0.222 um\ :sup:`2` on the two clock pins, which drive the first inverter of the clock driver.
+The netlist gives no drain or source areas, so the output pins carry no ``ANTENNADIFFAREA``.
+
 Clearing
 ~~~~~~~~
 
@@ -428,10 +441,10 @@ The within-branch part is therefore the one to watch, and the trees are judged w
 Floorplan
 ---------
 
-The die is drawn as an L: a box of 2,563.2 um square less the northeast quarter, a notch of 1,281.6 um square where the mapper sits.
-The die covers 4.927 mm\ :sup:`2` and its core 4.822 mm\ :sup:`2`.
-With 0.592 mm\ :sup:`2` of cells and taps after placement and 1.716 mm\ :sup:`2` of macros, utilization over the L is 47.9%, against the planned 46%.
-The outline is fixed from the routed cell area at RTL freeze.
+The die is drawn as an L: a box of 2,661.12 um square less the northeast quarter, a notch of 1,330.56 um square where the mapper sits.
+The die covers 5.311 mm\ :sup:`2` and its core 5.200 mm\ :sup:`2`.
+The outline was fixed from the routed cell area at RTL freeze (see below).
+After placement on it (commit ``a095d7e``), 0.612 mm\ :sup:`2` of cells and taps and 1.716 mm\ :sup:`2` of macros fill 44.8% of the L, and the clock trees, repairs and antenna diodes add the rest before routing ends.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +467,7 @@ The outline is fixed from the routed cell area at RTL freeze.
      - along the north edge of the west arm, read ports facing the generator logic below
 
 Channels between macros are at least 25 um, the trunk channel 60.3 um, and 40 um or more stays at each row end and along the core edge.
-The trunk channel is centred 289 um west of the notch corner, not 250 um, because east of it the row must hold three macros (1,439.3 um), two channels of 25 um and an end of 40 um inside a core that ends at 2,553.1 um.
+The trunk channel is centred 240 um west of the notch corner, where east of it the row holds three macros (1,439.3 um), two channels of 25 um and an end of 40 um inside a core that ends at 2,651.0 um.
 Each macro's top edge sits 0.8 um above a multiple of 6.9 um, the offset at which the router reaches the SRAM pins, and no row under 14 um is left beside a macro, since such rows get no taps.
 
 The receive pins lie along the notch's lower edge and the transmit pins along its inner vertical edge, each bus in bit order within 700 um of its edge's middle.
@@ -471,7 +484,7 @@ The first full pass called for no RTL change: both modes met setup and hold at e
 Any later RTL change needs a reason from a report, a review or a failing test.
 
 The routed cell area of the second full pass (``make signoff``, runs/signoff_result.rst) is 668,676 um\ :sup:`2` of cells and taps, clock tree, repair buffers and antenna diodes included, with 1,716,413 um\ :sup:`2` of macros.
-That is 49.5% of the present L's core.
+That was 49.5% of the first L's core.
 At the planned 46% the core must cover 5.185 mm\ :sup:`2`.
 With the same margins from die to core (10.12 um at the sides, 10.88 um at top and bottom) and the notch a quarter of the box, the box side is 2,661.12 um, a whole number of row pitches from the present one.
 
@@ -491,8 +504,8 @@ With the same margins from die to core (10.12 um at the sides, 10.88 um at top a
      -
      - 45.9%
 
-The flow still builds the first outline (a box of 2,563.2 um), on which the routed design fills 49.5%.
-The frozen outline replaces it in ``flow/config.mk`` at the next pass, and the floorplan check's utilization item stays on the pending list until then.
+The flow builds the frozen outline from commit ``af5ebba`` on.
+Full scan, the SRAM input drivers, the ``test_mode`` buffers and the inverter trees were added after the freeze, and their cells count against the same outline.
 
 Elastic FIFO depth
 ------------------

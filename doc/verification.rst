@@ -68,6 +68,7 @@ Models
 
 ``make model`` checks the frame classes and the checker's read-modify-write pipeline in Murphi, and ``make model-fault`` shows each model failing on a broken rule.
 What the models found is in ``doc/design_review.rst``.
+On the frozen RTL (commit ``af5ebba``) ``make model`` passed all three runs (``frame_classes``, ``checker_pipeline`` and the ``frame_classes-disorder`` variant, each in under ten seconds), and ``make model-fault`` and ``make model-findings`` failed all nine of their variants as each expects.
 
 Own checks beside sign-off
 --------------------------
@@ -92,6 +93,9 @@ Own checks beside sign-off
    * - ``make idle-power``
      - The ``workload`` and ``idle`` bench runs are simulated on the final netlist and their windows read into OpenSTA at tt, and idle standard-cell power is at most 15% of the workload's. SRAM power is left out, and its figures rest on the macro's typical view.
      - ``tests/cases/idle_gates_open.tcl`` ties the four regional gates' test pins high in the idle run.
+   * - ``make views``
+     - Every hand-off view is built from the final database, loaded in a fresh session beside the kit's views, and each port's setup, hold and clock-to-output in the Liberty models agrees with flat timing at ss and ff, within 20 ps at inputs and 0.1 ns at outputs.
+     - ``tests/cases/views_eased_arc.sed`` eases the ``tx_req`` setup of the ss model to -5 ns (``make views-case``).
    * - ``make check-floorplan-final``
      - Utilization over the L, keep-outs, pin sides, macro orientation and channels, the twelve scan chains traced through the netlist, and the routing layers, on the final database.
      - ``tests/cases/bad_floorplan.tcl`` turns a macro, moves a pin and cuts a chain.

@@ -74,3 +74,23 @@ The first four ran on the placement of the first outline and the last two on the
 
 The last row is what the full run routes.
 Its figures after routing, from the clock report of ``make signoff``, are in runs/signoff_result.rst and in the table below once that run ends.
+
+Routing the trees
+-----------------
+
+The trees give ``core_clk`` about 3,200 nets, most of them short leaf nets, where the tree builder made about 600.
+The platform holds clock nets to met3 and met4, and global routing on the trial placement ended with 62 overflows there (met3 37, met4 24), beside the west macro column::
+
+   met3            553743        124950           22.56%             2 /  0 / 37
+   met4            367613         73662           20.04%             0 /  1 / 24
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With clock nets allowed on met2 as well (``flow/route_setup.tcl``) the same placement routed globally without overflow, and the release run did too (met2 to met4 at 26% in all).
+
+The first global route of the release clone then stopped in the repair after global routing::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_sram_check_window_u_macro_din0_11__driver/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net12457
+
+The SRAM input drivers are kept from repair so that the placement repair cannot remove them, and the repair at global route cannot buffer a net whose loads are kept.
+They are now released in the global-route setup, after the tree step.

@@ -120,3 +120,63 @@ Columns that a run did not reach are empty.
      -
      - ``eco_first.rst``
 
+   * - incremental ECO on the routed database of ``e30fe55``, 4 threads, 29 minutes
+     - ``d045421``
+     - ECO, GDS
+     - +0.04
+     - 0
+     - +0.03
+     -
+     - 0
+     -
+     - ``eco_incremental.rst``
+   * - placement on the frozen outline with full scan and SRAM input drivers
+     - ``af5ebba``
+     - placement
+     - -0.002
+     - 0
+     -
+     -
+     -
+     - 44.8%
+     -
+   * - scripted inverter trees, tree step only, six trials on two placements
+     - ``23948b6``
+     - clock tree
+     - -0.02
+     - -0.03
+     - +0.05
+     -
+     -
+     -
+     - ``clock_closure.rst``
+   * - global route of the trees with clock nets on met3 and met4
+     - ``23948b6``
+     - global route, failed (GRT-0116)
+     -
+     -
+     -
+     - 62
+     -
+     -
+     - ``clock_closure.rst``
+   * - ``make ci`` on a clean clone with an empty ``HOME``, 8 threads beside a routing run, 31 minutes
+     - ``bb87ad5``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 44.8%
+     -
+   * - release clone, global route with the SRAM input drivers kept, failed (RSZ-3006)
+     - ``bb87ad5``
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``clock_closure.rst``

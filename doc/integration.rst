@@ -204,8 +204,8 @@ The three clocks are asynchronous to each other, and the block synchronizes ever
      - west edge
 
 ``core_clk`` runs from its pin north in the trunk channel and then east to the hub beside the notch corner, through four ``clkinv_16``.
-At the hub it reaches four regional gates (checker, generator, macros, configuration) and a ``clkbuf_16`` that drives the ungated branch.
-Each gate and the ungated branch then drive a tree of their own.
+At the hub it reaches four regional gates (checker, generator, macros, configuration), whose clock pins are planned at 1.0 ns after the block's pin at ss, and the ungated branch.
+Each gate and the ungated branch then drive an inverter tree of their own, six inverters deep, balanced to each other.
 ``rx_clk`` has one tree and six FIFO entry gates, and ``ring_clk`` one tree.
 
 The mapper's flops that talk to the block must see their clock edge when the block's registers see theirs, at the mean arrival of that clock.
@@ -274,8 +274,8 @@ A reset of one side alone is safe at any time, with the effects listed in ``doc/
 In ``shift`` both are 1, every clock runs at 25 MHz (40 ns), the clock gates pass the clock through their test pin and the raw resets bypass their synchronizers.
 Each chain stays inside one clock domain, so the chip must supply ``rx_clk`` and ``ring_clk`` at 25 MHz in ``shift`` as well.
 
-The chains are being changed to full scan with 12 chains: 9 on ``core_clk`` of 1,024 or 1,025 flops, 2 on ``rx_clk`` of 948 or 949 and 1 on ``ring_clk`` of 167.
-A load at 25 MHz then takes 1,025 cycles, 41 us.
+Every flop but the synchronizer stages is on one of 12 chains: 9 on ``core_clk`` of 1,024 or 1,025 flops, 2 on ``rx_clk`` of 948 or 949 and 1 on ``ring_clk`` of 167.
+A load at 25 MHz takes 1,025 cycles, 41 us.
 The chain list of each layout, with the shift order, is ``wadebridge_bert_scan_chains.txt`` of that layout's views.
 
 Power

@@ -167,7 +167,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+
+# A new cell that abuts a routed cell can cover the pin access point that the
+# router stored for it, and the incremental detailed route then stops on that
+# pin (DRT-1231). New cells keep one site clear on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -213,8 +219,40 @@ global_route -end_incremental
 step "global routing"
 
 # DETAILED ROUTING
+# Should a pin still have no access point, the nets of every cell within
+# 5 um of a new or changed cell lose their wires and the route is run again,
+# up to twice.
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set touched {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    lappend touched [[$block findInst $name] getBBox]
+  }
+}
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$attempt >= 2 || ![string match *DRT-1231* $message]} { error $message }
+  set neighbours 0
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $touched {
+      if {[$box xMax] < [$near xMin] - $reach || [$box xMin] > [$near xMax] + $reach} continue
+      if {[$box yMax] < [$near yMin] - $reach || [$box yMin] > [$near yMax] + $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: a pin without access point, the nets of $neighbours cells are routed again"
+}
 step "detailed routing"
 
 # ANTENNAS

@@ -148,7 +148,10 @@ foreach {inst_name pin_name} $macro_pins {
 }
 
 # TIMING
-repair_design -slew_margin 20 -cap_margin 20
+# The repair aims only 5% inside the limits. With 20% it resized 20 cells and
+# changed 47 nets for two SRAM outputs over their load, and the incremental
+# detailed route then found no access point on a resized flop's pin (DRT-1231).
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 foreach buffer $antenna_buffers {

@@ -48,9 +48,11 @@ set_input_delay {*}$core_outside -max 20.0 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 
 # scan chains
-# Chains 0 to 9 shift on core_clk, chain 10 on rx_clk and chain 11 on ring_clk.
-set core_chains {0 1 2 3 4 5 6 7 8 9}
-foreach {chains outside} [list $core_chains $core_outside 10 $rx_outside 11 $ring_outside] {
+# Chains 0 to 8 shift on core_clk, chains 9 and 10 on rx_clk and chain 11 on
+# ring_clk.
+set core_chains {0 1 2 3 4 5 6 7 8}
+set rx_chains {9 10}
+foreach {chains outside} [list $core_chains $core_outside $rx_chains $rx_outside 11 $ring_outside] {
   foreach chain $chains {
     set_input_delay {*}$outside -max 20.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]

@@ -26,6 +26,8 @@ $(ECO_RESULTS)/inputs.sha256: FORCE
 	sha256sum $(ECO_INPUTS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# An unchanged copy keeps the base database's date, so the result is touched
+# to make the final steps run after it.
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha256
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
 	ECO_INPUT=$(BASE_RESULTS)/5_route.odb ECO_OUTPUT=$@ ECO_DIR=$(ECO_RESULTS) \
@@ -33,6 +35,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha256
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_RESULTS)/eco.log; rm -f $@; exit 1; }
 	test -s $@ && test -s $(ECO_RESULTS)/5_route.sdc
+	touch $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -269,3 +269,27 @@ Bench runs passed in ``make signoff`` on ``e30fe55`` (all eleven on the RTL, and
      - sign-off ``electrical``
      - passed for ``scan_en``; ``test_mode``, also constant in both modes, has the same fault (2.1 ns at the gates' test pins at ss) and is listed with the other misses in ``signoff/pending``
 
+
+Status after the closure pass
+-----------------------------
+
+The layout of ``make signoff`` on a clean clone of ``290f104`` (runs/closure.rst, runs/signoff_result.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - covered by
+     - result
+   * - First full pass: trunk latency, branch balance
+     - clock report
+     - passed at every corner: ``core_clk`` 3.09 ns and 0.37 ns at ss, gates at 0.90 ns against 1.0 +/- 0.25 ns
+   * - First full pass: ``scan_en`` on one buffer, and ``test_mode`` with the same fault
+     - sign-off ``electrical``
+     - passed for slew on both nets; two SRAM outputs over their load stay pending
+   * - Review of the scripted clock trees, all seven rows
+     - clock report, tree step log, ``make check-floorplan``, ``make scan-flush``
+     - passed; the chain limit of 1,100 flops stands as the plan's change
+   * - First full pass: 13 chains for 12 ports
+     - ``make check-floorplan`` (``scan_chains``), ``make scan-flush``
+     - passed with full scan on twelve chains

@@ -6,8 +6,7 @@ Each copy is an L that wraps its port's OTN mapper, which sits in the notch at t
 The block is built flat in sky130hd with nine SRAM macros inside, and signals use met1 to met4 only.
 The ports themselves are specified in ``doc/interface.rst``.
 
-Every measured figure is collected in `Figures of the last run`_, so that one section changes when the closure run replaces them.
-The release run has not happened yet.
+Every measured figure is collected in `Figures of the last run`_, which holds those of the candidate for release 1.0.
 
 Views
 -----
@@ -63,8 +62,6 @@ The frozen outline is a box of 2,661.12 um less its northeast quarter, a notch o
    * - core
      - (10.12, 10.88), (2651.00, 10.88), (2651.00, 1319.68), (1320.44, 1319.68), (1320.44, 2650.24), (10.12, 2650.24)
 
-The layout of the last run still has the first outline, a box of 2,563.2 um with a notch of 1,281.6 um, and the views are built from it until the frozen outline is laid out.
-
 The LEF gives the bounding box as the macro's size.
 The kit's technology LEF has no ``OVERLAP`` layer, so the L is stated by the obstructions, which cover the two rectangles of the L on every layer from the wells to met4 and leave the notch empty.
 A placer that checks overlap by bounding box must be told that the mapper may sit in the notch.
@@ -117,7 +114,7 @@ Keep-outs and halos
 - The block keeps 10.12 um at its sides and 10.88 um at its top and bottom between the die edge and its rows, and only the pin stubs lie in that margin.
 - Chip routing stays off met1 to met4 over the L. The pins are 2 um stubs on the edges, reached from outside.
 - Chip cells keep a halo of 5 um around the L, as the block keeps around its own macros, so that pin access and well spacing hold on both sides.
-- The notch belongs to the mapper, and no part of the block may lie in it (see `Open items`_ for the transmit pins of the last layout).
+- The notch belongs to the mapper, and no part of the block lies in it; the transmit pins end on its inner edge from the block's side.
 
 Pins
 ----
@@ -288,8 +285,7 @@ Every power figure includes the SRAMs through their typical view and is an estim
 Figures of the last run
 -----------------------
 
-Unless stated, the figures below come from ``make signoff`` on the layout of commit ``e30fe55`` (``runs/signoff_result.rst``, ``runs/second_pass.rst``), on the first outline and with chains of the present plan.
-They will be replaced after the closure run.
+The figures below come from ``make signoff`` on a clean clone of commit ``290f104`` (``runs/signoff_result.rst``, ``runs/closure.rst``), the candidate for release 1.0.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,71 +305,71 @@ Insertion and skew in ns from the clock pin, from the clock report of that run:
      - ff skew
    * - ``core_clk``, all (estimate)
      - 9,239 and 18
-     - 4.533
-     - 0.889
-     - 2.506
-     - 0.459
-     - 1.659
-     - 0.285
+     - 3.093
+     - 0.370
+     - 1.781
+     - 0.234
+     - 1.249
+     - 0.193
    * - ``core_clk``, ungated
      - 136
-     - 4.349
-     - 0.109
-     - 2.431
-     - 0.065
-     - 1.642
-     - 0.046
+     - 3.001
+     - 0.208
+     - 1.774
+     - 0.118
+     - 1.249
+     - 0.079
    * - ``core_clk``, checker gate
      - 4,852
-     - 4.153
-     - 0.509
-     - 2.318
-     - 0.271
-     - 1.542
-     - 0.166
+     - 3.093
+     - 0.361
+     - 1.781
+     - 0.207
+     - 1.236
+     - 0.148
    * - ``core_clk``, configuration gate
      - 675
-     - 4.307
-     - 0.122
-     - 2.373
-     - 0.070
-     - 1.579
-     - 0.043
+     - 3.069
+     - 0.257
+     - 1.748
+     - 0.145
+     - 1.202
+     - 0.101
    * - ``core_clk``, generator gate
      - 3,576
-     - 4.021
-     - 0.258
-     - 2.217
-     - 0.150
-     - 1.470
-     - 0.096
+     - 3.056
+     - 0.334
+     - 1.746
+     - 0.187
+     - 1.208
+     - 0.131
    * - ``core_clk``, macro gate (estimate)
      - 18 SRAM pins
-     - 4.533
-     - 0.614
-     - 2.506
-     - 0.331
-     - 1.659
-     - 0.234
+     - 3.039
+     - 0.300
+     - 1.730
+     - 0.183
+     - 1.179
+     - 0.122
    * - ``rx_clk``, all
      - 1,909
-     - 2.603
-     - 0.302
-     - 1.439
-     - 0.149
-     - 0.951
-     - 0.093
+     - 2.566
+     - 0.227
+     - 1.414
+     - 0.097
+     - 0.938
+     - 0.057
    * - ``ring_clk``, all
      - 177
-     - 1.440
-     - 0.040
-     - 0.819
-     - 0.029
-     - 0.543
-     - 0.021
+     - 1.548
+     - 0.028
+     - 0.875
+     - 0.020
+     - 0.578
+     - 0.014
 
 The rows marked as estimates end at SRAM clock pins, whose load comes from the typical view.
-The four regional gates' clock pins see the edge at 0.91 ns at ss, 0.53 ns at tt and 0.37 ns at ff.
+The four regional gates' clock pins see the edge at 0.90 ns at ss, 0.53 ns at tt and 0.37 ns at ff.
 The targets at ss are an insertion of 3.5 ns and a skew of 0.6 ns for ``core_clk``, and 3.0 ns and 0.5 ns for ``rx_clk``.
 
 The mean clock arrivals, against which the port budgets are measured and which the mapper's tree must match, are:
@@ -386,19 +382,19 @@ The mean clock arrivals, against which the port budgets are measured and which t
      - tt (ns)
      - ff (ns)
    * - ``core_clk``
-     - 3.80
-     - 2.11
-     - 1.40
+     - 2.80
+     - 1.61
+     - 1.11
    * - ``rx_clk``
-     - 2.31
-     - 1.28
-     - 0.85
+     - 2.36
+     - 1.31
+     - 0.87
    * - ``ring_clk``
-     - 1.35
-     - 0.77
-     - 0.51
+     - 1.46
+     - 0.82
+     - 0.54
 
-The port registers lie within 0.25 ns of their clock's mean arrival (port register skew of the sign-off ``clocks`` check).
+The port registers lie within 0.14 ns of their clock's mean arrival (port register skew of the sign-off ``clocks`` check).
 
 Supplies and power
 ~~~~~~~~~~~~~~~~~~
@@ -410,47 +406,39 @@ Supplies and power
      - one port
      - card of four ports
      - source
-   * - static drop of the block alone, from its met5 straps, at 167 mW with 8.4 mW per SRAM (lower at 5 mW per SRAM)
-     - 0.75 mV (0.04%)
+   * - static drop of the block alone, from its met5 straps, at 164 mW with the SRAMs' own power from their view (8.4 mW each, above the 5 mW assumed for the grid)
+     - 0.76 mV (0.04%)
      -
      - sign-off ``ir``, estimate
    * - left of the chip's 3% for the straps and the chip grid
      - 2.96% (53.2 mV)
      -
      - 3% less the block's drop
-   * - drop along an end-fed met5 strap, at 167 mW
-     - 7.5 mV (0.42%), 1.28 mA on a south-arm strap and 0.64 mA on a north-arm strap
+   * - drop along an end-fed met5 strap, at 164 mW
+     - 7.4 mV (0.41%)
      -
      - estimate of `Supplies`_
    * - full load, sign-off workload
-     - 167.0 mW, of which 76.0 mW SRAM and 36.3 mW clock
-     - 668 mW
+     - 164.1 mW, of which 76.0 mW SRAM and 32.9 mW clock
+     - 656 mW
      - sign-off ``power``, estimate
-   * - full load at tt, bench workload window
-     - 149.1 mW (115.3 mW cells, 33.8 mW SRAM)
-     - 596 mW
-     - idle power check, estimate
-   * - idle at tt
-     - 6.94 mW (6.85 mW cells, 0.09 mW SRAM)
-     - 27.8 mW
-     - idle power check, estimate
-   * - idle share of full load
-     - 4.7% in all, 5.9% of the cells
+   * - idle share of full load, standard cells at tt
+     - 6.9% (7.75 mW idle against 112.3 mW at full load; with the SRAMs 7.84 mW against 146.1 mW)
      - the same
-     - idle power check
+     - idle power check, estimate
 
 Scan chains
 ~~~~~~~~~~~
 
-The layout has chains 0 to 9 on ``core_clk`` with 921 or 922 flops, chain 10 on ``rx_clk`` with 283 and chain 11 on ``ring_clk`` with 167, the FIFO entries left off the chains.
+The layout has chains 0 to 8 on ``core_clk`` with 1,024 flops (chain 8 1,025), chains 9 and 10 on ``rx_clk`` with 948 and 949, and chain 11 on ``ring_clk`` with 167, every flop but the synchronizer stages.
 
 Timing model margins
 ~~~~~~~~~~~~~~~~~~~~
 
 These come from the read-back of ``make views`` on the final database of that run.
 The derate cost is the slack that the block's own derates take at a port in flat timing, which the models leave out.
-The model error is how much later the model's early clock-to-output is than flat timing, where the model's one table serves both paths.
-Inputs agree with flat timing to within 0.1 ps.
+The model error is how much later the model's early clock-to-output is than flat timing, where the model's one table serves both paths; it is largest at the scan outputs (0.08 ns at ss, 0.03 ns at ff) and smaller at the functional outputs.
+Inputs agree with flat timing to within 0.1 ps, and every port lies within the read-back's tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -462,35 +450,35 @@ Inputs agree with flat timing to within 0.1 ps.
      - ff hold (ns)
    * - receive
      - 0.18
-     - 0.17
+     - 0.18
      - 0.06
-     - 0.06
+     - 0.07
    * - transmit request
-     - 0.27
-     - 0.27
-     - 0.10
-     - 0.10
+     - 0.22
+     - 0.22
+     - 0.08
+     - 0.08
    * - transmit beat
-     - 0.25
-     - 0.23 + 0.04 model error
-     - 0.09
-     - 0.08 + 0.02 model error
+     - 0.22
+     - 0.20
+     - 0.08
+     - 0.08
    * - register ring
      - 0.28
-     - 0.14 + 0.03 model error
-     - 0.10
-     - 0.05 + 0.01 model error
+     - 0.12
+     - 0.09
+     - 0.04
    * - test and scan
-     - 0.87
-     - 0.33 + 0.08 model error
-     - 0.33
-     - 0.12 + 0.03 model error
+     - 0.93
+     - 0.22 + 0.08 model error
+     - 0.36
+     - 0.09 + 0.03 model error
 
 Pending sign-off items
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block is not signed off.
-These rows stand on the pending list of the last sign-off run:
+These rows stand on the pending list of the release run:
 
 .. list-table::
    :header-rows: 1
@@ -498,35 +486,19 @@ These rows stand on the pending list of the last sign-off run:
    * - item
      - figure
      - limit
-   * - setup, ``func`` at ss
-     - -0.202 ns on 34 of 24,527 endpoints (TNS -3.04 ns), inside the generator
-     - 0
-   * - hold at ff, ``func`` and ``shift``
-     - -0.0001 ns on one scan shift link inside the generator
-     - 0
-   * - slew and load at ss
-     - 113 pins over the slew limit, 2 over their load (SRAM data inputs, SRAM clock pins, the ``test_mode`` net at the gates' test pins, one long net)
-     - 1.5 ns and the Liberty's limits
+   * - SRAM output load at every corner
+     - ``u_sram_count_errors.u_macro/dout1[1]`` 47.41 fF, ``u_sram_check_window.u_macro/dout1[13]`` 43.86 fF at ss
+     - 27.56 fF, the macro's Liberty limit
    * - clock pin slew at tt
-     - 271 ps on 1 of 11,325 clock pins
+     - 154.66 ps on 7 of 11,325 clock pins, all leaves of the ``rx_clk`` tree along the receive pins
      - 150 ps
-   * - antennas
-     - 2 nets on SRAM data inputs, 1% and 3% over the ratio
-     - none
-   * - ``core_clk`` insertion and skew, gate latency (clock report)
-     - 4.533 ns and 0.889 ns at ss, gates at 0.91 ns
-     - 3.5 ns and 0.6 ns, gates within 0.25 ns of the planned trunk latency
-   * - utilization over the L
-     - 49.5% on the first outline, 45.9% planned on the frozen one
-     - 46 +/- 2%
 
-The port budgets and the port register skew were met at every corner.
-In the same layout the transmit pins lie in the notch, 1 um east of its inner edge, and the abstract check of ``make views`` fails on all 276 of them.
+Setup, hold, the port budgets and the port register skew were met in both modes at every corner, and every other sign-off check passed.
 
 Open items
 ----------
 
-- The frozen outline and the full-scan chains are not laid out yet, so pin positions, strap positions and every figure of the last run will move.
-- ``flow/pins.tcl`` places the transmit pins at the notch's x plus 1 um, inside the notch. They must move to the west side of the edge before the views can be handed off.
+- The two SRAM outputs over their load need a buffer beside each pin, as the inputs have; a layout with it has not been signed off.
+- The ``rx_clk`` leaves over 150 ps at tt need one size larger, which the tree builder's leaf sizing does not give.
 - The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
 - The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.

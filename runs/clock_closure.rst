@@ -72,8 +72,62 @@ The first four ran on the placement of the first outline and the last two on the
      - checker
      - the flow's tree step of commit ``23948b6``
 
-The last row is what the full run routes.
-Its figures after routing, from the clock report of ``make signoff``, are in runs/signoff_result.rst and in the table below once that run ends.
+The last row is what the release run routed (the flow's tree step on a clean clone: 1,483 tree inverters, 595 leaf pairs, six branch pairs, ``core_clk`` sinks 2.97 to 3.31 ns on placement estimates).
+
+Result
+------
+
+The clock report of ``make signoff`` on a clean clone of ``290f104``, from the sign-off extraction, against the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss
+     - second pass
+     - closure
+     - target
+   * - ``core_clk`` insertion
+     - 4.533 ns
+     - 3.093 ns
+     - 3.5 ns
+   * - ``core_clk`` skew
+     - 0.889 ns
+     - 0.370 ns
+     - 0.6 ns
+   * - checker branch
+     - 3.644 to 4.153 ns
+     - 2.731 to 3.093 ns
+     -
+   * - generator branch
+     - 3.764 to 4.021 ns
+     - 2.723 to 3.056 ns
+     -
+   * - macro branch (18 SRAM clock pins)
+     - 3.919 to 4.533 ns
+     - 2.739 to 3.039 ns
+     -
+   * - configuration branch
+     - 4.185 to 4.307 ns
+     - 2.812 to 3.069 ns
+     -
+   * - ungated branch
+     - 4.240 to 4.349 ns
+     - 2.793 to 3.001 ns
+     -
+   * - regional gates' clock pins
+     - 0.91 ns
+     - 0.90 ns
+     - 1.0 +/- 0.25 ns
+   * - ``rx_clk`` insertion and skew
+     - 2.603 ns, 0.302 ns
+     - 2.566 ns, 0.227 ns
+     - 3.0 ns, 0.5 ns
+
+At tt ``core_clk`` reads 1.781 ns and 0.234 ns, at ff 1.249 ns and 0.193 ns.
+Routed, the trees came out 0.2 ns earlier than the placement estimate at the latest sink and kept the spread (0.34 ns estimated, 0.37 ns routed), since every branch is built of the same cells.
+The clock-pin slew of the ``core_clk`` trees meets 150 ps at tt; seven leaves of the tree builder's ``rx_clk`` tree do not (154.7 ps), see runs/closure.rst.
+
+The review's three causes were all confirmed, and each is fixed: the padded branches no longer end after the checker's leaves (no branch is padded beyond the latest branch's own latency, and the branches end within 0.1 ns of each other), the checker's five ``clkbuf_16`` levels are gone, and every SRAM clock pin has its own driver.
 
 Routing the trees
 -----------------

@@ -180,3 +180,43 @@ Columns that a run did not reach are empty.
      -
      -
      - ``clock_closure.rst``
+   * - ``make signoff`` on a clean clone, 8 threads; shift failed on the constraints of chain 9
+     - ``8cb2517``
+     - GDS, sign-off
+     - +0.133 (``shift`` -14.97)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45.9%
+     - ``closure.rst``
+   * - ``make signoff`` on the same clone, stopped at the views (ECO result missing)
+     - ``3fe0009``
+     - ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
+   * - ``make signoff`` on the same clone, the candidate for release 1.0
+     - ``290f104``
+     - GDS, ECO, sign-off
+     - +0.133
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45.9%
+     - ``closure.rst``, ``clock_closure.rst``, ``signoff_result.rst``
+   * - ``make ci`` on a clean clone with an empty ``HOME``, 8 threads beside the sign-off run, 34 minutes
+     - ``290f104``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 44.8%
+     -

@@ -7,19 +7,22 @@ The block is built flat in sky130hd at 10.24 ns (``core_clk``), with nine 256x32
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of ``make signoff`` (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk inverters and the four regional gates green).
+The picture shows the final layout of the last full run (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
 It is drawn by ``make picture``.
 
 **Status: not signed off.**
-The whole flow runs from RTL to GDS with scan chains, the planned clock trunk and gates, routing, fill and the hand-off views, and ``make signoff`` has run end to end on it.
-The last full run (runs/signoff_result.rst) ended ``SIGNOFF FAIL``: 25 sign-off checks passed, and the misses of slack, electrical, clock pin slew and antennas are listed in ``signoff/pending`` and below, with the own checks' misses (clock report, utilization).
-With ``signoff/pending`` in place those four checks read OPEN.
-The ECO stage (``make eco``) repairs setup and hold on the routed database, but routed again its result still missed one setup endpoint and left 287 antenna nets (runs/eco_first.rst), so ``make signoff`` does not use it.
-The RTL is frozen (doc/plan.rst, RTL freeze), and the frozen outline is not built yet.
+The last full run is ``make signoff`` on a clean clone of commit ``290f104`` (runs/signoff_result.rst), the candidate for release 1.0.
+Sign-off ends ``SIGNOFF OPEN``: every check passes but two, whose misses stand in ``signoff/pending``:
+
+- ``electrical``: two SRAM outputs drive 47.4 fF and 43.9 fF against the macro's Liberty limit of 27.6 fF;
+- ``clocks``: 7 of 11,325 clock pins of the ``rx_clk`` tree reach 154.7 ps at tt against 150 ps.
+
+Every own check passes (clock report, utilization over the L, scan flush, four-state, idle power, views read-back), each with its bad case failing.
+``make signoff`` signs off the database of the ECO stage (``make eco``), which on this layout had nothing within its margin to repair and passed the routed database on unchanged.
 
 ## Targets
 
-Figures are from ``make signoff`` on commit ``e30fe55`` with the views fix of ``flow/views.tcl`` (runs/signoff_result.rst, runs/second_pass.rst), at ss (1.60 V, 100 C) unless stated.
+Figures are from ``make signoff`` on a clean clone of ``290f104`` (runs/signoff_result.rst, runs/closure.rst), at ss (1.60 V, 100 C) unless stated.
 Every figure that includes an SRAM path or SRAM power is an estimate, since the macro has a typical Liberty view only.
 
 | target | specification | measured | status |
@@ -29,37 +32,50 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | request to beat | at most 7 cycles | 6 cycles | met |
 | first payload beat checked after its header's pop | at most 6 cycles | 5 cycles | met (checker assertion, every bench run) |
 | size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,231 synthesized cells at ``CHANNELS`` = 12 | sign-off ``size`` passes |
-| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | -0.202 ns at ss on 34 of 24,527 endpoints (TNS -3.04 ns) | missed, pending |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | -0.0001 ns at ff on one scan shift path | missed, pending |
-| ``shift`` mode at 25 MHz | slack >= 0 | setup met; hold as above | pending |
-| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met (sign-off ``sdc``, ``clocks`` port skew) | met |
-| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 4.53 ns and 0.89 ns at ss (2.51 and 0.46 at tt) | missed, pending (clock report) |
-| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.60 ns and 0.30 ns at ss | met (clock report) |
-| regional gates against their 1.2 ns trunk latency | within 0.25 ns | 0.91 ns at ss | missed by 0.04 ns, pending (clock report) |
-| clock pin slew at tt | at most 150 ps | 271 ps on 1 of 11,325 pins | missed, pending |
-| slew and load | Liberty's and 1.5 ns | 113 pins over the slew limit at ss, 2 over load | missed, pending |
-| idle standard-cell power | at most 15% of full load | 5.9% (6.85 mW against 115.3 mW at tt, estimate) | met (idle power check) |
-| static IR drop | at most 3% per rail | met (sign-off ``ir``) | met |
+| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | +0.133 ns | met |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.049 ns at ff (``shift`` +0.062 ns) | met |
+| ``shift`` mode at 25 MHz | slack >= 0 | met in setup and hold | met |
+| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met, port register skew 0.14 ns | met |
+| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 3.09 ns and 0.37 ns (1.78 and 0.23 at tt, 1.25 and 0.19 at ff) | met (clock report) |
+| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.57 ns and 0.23 ns | met (clock report) |
+| regional gates against their 1.0 ns trunk latency | within 0.25 ns | 0.90 ns at ss, all four | met (clock report) |
+| clock pin slew at tt | at most 150 ps | 154.7 ps on 7 of 11,325 pins, all on ``rx_clk`` | missed, pending |
+| slew and load | Liberty's and 1.5 ns | slew met; 2 SRAM outputs over their load | missed, pending |
+| idle standard-cell power | at most 15% of full load | 6.9% (7.75 mW against 112.3 mW at tt, estimate) | met (idle power check) |
+| static IR drop | at most 3% per rail | 0.04% (0.76 mV, estimate) | met (sign-off ``ir``) |
 | signal layers | met1 to met4 | met1 to met4 | met |
-| DRC, LVS, routing | clean | clean (DRC 31 minutes) | met |
+| DRC, LVS, routing | clean | clean | met |
+| antennas | none | none | met |
 | equivalence, crossings, gate-level bench, scan flush, four-state | pass | pass | met |
-| antennas | none | 2 nets on SRAM data inputs, 3% over the ratio | missed, pending |
-| utilization over the L | 46% | 49.5% on the first outline | pending until the frozen outline is built |
+| utilization over the L | 46 +/- 2% | 45.9% (671,744 um2 of cells and taps, 1,716,413 um2 of macros) | met (floorplan check) |
+| die area | 7,000,000 to 7,082,000 um2 | 7,081,560 um2 | met (sign-off ``goals``) |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met |
 | coverage | 90% of lines and branches | 98.9% and 97.8% | met, in CI |
 
-## RTL freeze
+## Hand-off views
 
-The RTL is frozen as of ``f462a80``; a later change needs a reason from a report, a review or a failing test.
-The routed cell area of ``make signoff`` is 668,676 um2 of cells and taps, with 1,716,413 um2 of macros, so 46% over the L needs a core of 5.185 mm2.
-The frozen outline keeps the L with its notch a quarter of the box and the same margins to the core:
+``make views`` builds the views from the database that ``make signoff`` signs off (the ECO's, ``build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb``) into ``build/views``, and ``make views-only`` builds them from an existing layout without running the flow.
 
-| outline | corners (um) | area |
-|---|---|---|
-| die | (0, 0), (2661.12, 0), (2661.12, 1330.56), (1330.56, 1330.56), (1330.56, 2661.12), (0, 2661.12) | 5,311,169.74 um2 |
-| core | (10.12, 10.88), (2651.00, 10.88), (2651.00, 1319.68), (1320.44, 1319.68), (1320.44, 2650.24), (10.12, 2650.24) | 5,199,843 um2, 45.9% used |
+| view | file |
+|---|---|
+| layout with fill | ``wadebridge_bert.gds`` |
+| abstract of the L, met1 to met4 obstructed, met5 free but for the supply straps | ``wadebridge_bert.lef`` |
+| netlist without and with supply pins | ``wadebridge_bert.v``, ``wadebridge_bert_pg.v`` |
+| parasitics at maximum, nominal and minimum extraction | ``wadebridge_bert_<corner>.spef`` |
+| timing model per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) | ``wadebridge_bert_<corner>.lib`` |
+| constraints of each mode, resolved against the layout | ``wadebridge_bert_func.sdc``, ``wadebridge_bert_shift.sdc`` |
+| scan chains with their order | ``wadebridge_bert_scan_chains.txt`` |
+| per-region clock report at ss, tt and ff | ``wadebridge_bert_clocks.rst`` |
+| read-back of the views against flat timing | ``readback.rst`` |
 
-The flow still builds the first outline (a box of 2,563.2 um); the frozen one goes into ``flow/config.mk`` at the next pass.
+``doc/integration.rst`` says how chip integration places, clocks, supplies and tests the four copies.
+
+## Release 1.0
+
+Release 1.0 is to be cut from the ``make signoff`` that closes the two pending items, or lists them with their best figures after three attempts.
+Its candidate is the layout built by ``make signoff`` from a clean clone of ``290f104``: the RTL frozen at ``f462a80``, the frozen outline, full scan on twelve chains, the scripted ``core_clk`` trees and the incremental ECO stage, with the views listed above and the sign-off record in runs/signoff_result.rst and runs/signoff.csv.
+``signoff run --release`` has not been run on it, since its bars allow nothing open.
+Commits after ``290f104`` change only documents, the layout picture and the run records.
 
 ## Tools
 
@@ -74,28 +90,29 @@ make ci
 ```
 
 This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
-It passed on clean clones of ``e30fe55`` and ``c12c66d`` with an empty ``HOME``, in about 30 minutes on 8 threads beside a routing run.
+It passed on a clean clone of ``290f104`` with an empty ``HOME``, in 34 minutes on 8 threads beside the sign-off run.
 
 ## Build
 
 | target | what it does |
 |---|---|
 | ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``, ``make gds`` | the flow's stages, databases under ``build/flow/results`` |
-| ``make eco`` | repairs the routed database's last misses and finishes it as the variant ``eco`` |
-| ``make views`` | GDS, LEF, netlist, SPEF, a Liberty model per corner and the constraints per mode under ``build/views`` |
-| ``make signoff`` | the whole sign-off and the own checks, writing ``runs/signoff_result.rst`` and ``runs/signoff.csv`` (about 1.5 hours after the flow) |
+| ``make eco`` | repairs the routed database's last misses incrementally and finishes it as the variant ``eco``, which sign-off reads |
+| ``make views``, ``make views-only``, ``make views-case`` | the hand-off views and their read-back, and the read-back's bad case |
+| ``make signoff`` | the flow, the ECO, the whole sign-off, the views and the own checks, writing ``runs/signoff_result.rst`` and ``runs/signoff.csv`` |
 | ``make check-floorplan`` | holds the placed database to the floorplan and scan targets |
 | ``make four-state``, ``make scan-flush``, ``make clock-report``, ``make idle-power`` | the own checks, each with a ``-case`` target that must fail on a bad input |
 | ``make bench`` | the testbench under ``signoff`` |
-| ``make model`` | the Murphi models, outside CI (about 5 minutes) |
+| ``make model`` | the Murphi models, outside CI |
 | ``make picture`` | ``doc/layout.png`` from the final layout |
 
 ``build/`` is made by the flow and is never committed.
 
 ## Documents
 
-- ``doc/plan.rst``: the plan, with sizes, pipelines, clocking and gating, scan chains, the clock trunk, the floorplan and the RTL freeze.
+- ``doc/plan.rst``: the plan, with sizes, pipelines, clocking and gating, scan chains, the clock trunk and trees with their insertion budget, the floorplan and the RTL freeze.
 - ``doc/interface.rst``: ports, frames, classes, counters, the register ring and resets, complete enough to test from.
+- ``doc/integration.rst``: the notes for chip integration.
 - ``doc/design_review.rst``: the faults found in the plan and the test or run that covers each.
 - ``doc/verification.rst``: the bench runs, the surviving mutants, the models and the own checks.
 - ``runs/runs.rst``: the table of runs and a record of each run that decided something.

@@ -113,6 +113,7 @@ Macro pins
 
 The kit's Liberty view of the macro is typical only (tt, 1.8 V, 25 C), and its input timing tables stop at 0.04 ns of input slew, which no cell meets at ss on a wire of any length.
 Every data, address, mask and select input of each macro is therefore driven by a ``buf_4`` placed 7 um outside the macro at its pin, so the long net ends at that cell and the pin sees a short wire.
+Each read-data output that the logic uses has a ``buf_4`` 7 um outside the macro at its pin as well, which takes every load of the net: the view limits an output to 27.56 fF, a long read-data net reached 47 fF, and a macro pin has no size for repair to change.
 Each SRAM clock pin has its own leaf inverter of the clock tree in the same way.
 Setup, hold and slew at the macro's pins beyond the view's table are extrapolated by the timing tools and are estimates, as is every figure at ss and ff through a macro.
 
@@ -397,6 +398,8 @@ The tree is built as follows:
   The latest branch's own latency is never raised.
 
 The tree builder still makes the ``rx_clk`` trees (the free-running registers and one tree per FIFO entry gate) and the ``ring_clk`` tree, which meet their targets with its buffers.
+Its sink clustering can leave a few far-apart registers on one leaf: one ``clkbuf_16`` leaf drove seven receive-capture flops spread over 465 um at 154.7 ps at tt.
+``flow/clock_repair.tcl`` therefore splits any of its leaves whose worst sink slew on placement wires is over 0.17 ns at ss in two along its longer side, with a copy of the leaf for the far half on the same input net, each at the centre of its half.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

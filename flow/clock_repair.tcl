@@ -81,7 +81,8 @@ proc remove_pair {root cells} {
 # one of twenty at the end of a long hop, which is much of the spread within
 # a branch. Each leaf inverter is made smaller while its registers stay
 # within size_margin of the latest sink of core_clk and their clock-pin slew
-# stays under leaf_slew at ss, which keeps it under 150 ps at tt. Timing
+# stays under leaf_slew at ss on placement wires, which kept the routed
+# leaves under 150 ps at tt (worst 147.9 ps, 0.258 ns at ss). Timing
 # after a swap keeps the old pin places and reads up to 0.05 ns early, so the
 # leaves are sized against a ceiling lowered by guard and, with the wires
 # estimated again, any leaf over the ceiling gets its clkinv_8 back.
@@ -235,6 +236,92 @@ dict for {region root} $roots {
 }
 global_connect
 foreach inst [concat $pad_cells $balance_cells] { $inst setDoNotTouch 1 }
+
+# SPREAD LEAVES OF THE TREE BUILDER
+# The tree builder's sink clustering leaves a few stragglers in one cluster:
+# on the receive side, one clkbuf_16 leaf drove seven capture flops and a
+# dummy load spread over 465 um, and its flops saw 154.7 ps at tt against
+# the 150 ps limit. A leaf of the rx_clk, FIFO entry or ring_clk trees whose
+# worst sink slew at ss, on placement wires, is over split_slew is split in
+# two along its longer side: the far half gets a copy of the leaf on the same
+# input net, and each leaf stands at the centre of its half. The estimate
+# read 0.21 ns on that leaf and 0.25 ns once routed, so split_slew leaves
+# room for the routed wire.
+set split_slew 0.17
+proc sink_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slew
+}
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+set split_count 0
+foreach round {1 2 3} {
+  set split_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[sink_slew $net] > $split_slew} { lappend split_leaves $inst }
+  }
+  if {[llength $split_leaves] == 0} break
+  foreach inst $split_leaves {
+    set net [[$inst findITerm X] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] < 2} continue
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near {}
+    foreach item [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $item 0] }
+    set far {}
+    foreach item [lrange $sinks $half end] { lappend far [lindex $item 0] }
+    set name "[$inst getName]_split_$round"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $inst $near
+    place_at_centre $copy $far
+    incr split_count
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+set worst_leaf 0.0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set worst_leaf [expr {max($worst_leaf, [sink_slew [[$inst findITerm X] getNet]])}]
+}
+puts [format "tree builder leaves: %d split, worst sink slew %.3f ns at ss" $split_count $worst_leaf]
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which exists only now, so

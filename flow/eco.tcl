@@ -222,9 +222,9 @@ global_route -end_incremental
 step "global routing"
 
 # DETAILED ROUTING
-# Should a pin still have no access point, the nets of every cell within
-# 5 um of a new or changed cell lose their wires and the route is run again,
-# up to twice.
+# Should a pin still have no access point, the nets of the cell named in the
+# message and of every cell within 5 um of a new or changed cell lose their
+# wires and the route is run again, up to twice.
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]
 set touched {}
 dict for {name state} $cells_after {
@@ -238,6 +238,21 @@ for {set attempt 0} {1} {incr attempt} {
   if {$attempt >= 2 || ![string match *DRT-1231* $message]} { error $message }
   set neighbours 0
   global_route -start_incremental
+  if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> failing]} {
+    # The database keeps the escapes of bus indices in cell names.
+    set found [$block findInst $failing]
+    if {$found eq "NULL"} { set found [$block findInst [string map {\\ {}} $failing]] }
+    set failing $found
+    if {$failing ne "NULL"} {
+      foreach iterm [$failing getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      incr neighbours
+    }
+  }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach near $touched {

@@ -3,25 +3,32 @@
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# SRAM INPUT DRIVERS
+# SRAM PIN DRIVERS
 # The macro's view is characterized up to 0.04 ns of input slew, far below
 # what a long net gives. Every data, address and control input gets a buffer
 # just outside the macro edge at its pin, so the long net ends at a cell and
 # the pin sees only a short wire, which also keeps antenna ratios at the macro
-# small. The buffers are kept from repair, which would otherwise remove them.
+# small. Every read-data output gets one too: the view limits its load to
+# 27.56 fF, and a long read-data net reached 47 fF, which repair cannot mend
+# at a pin that has no size to change. The buffers are kept from repair, which
+# would otherwise remove them.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_driver_master [$db findMaster sky130_fd_sc_hd__buf_4]
 set pin_driver_gap [expr {round(7.0 * $dbu)}]
 set pin_drivers {}
+set output_drivers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set outline [$macro getBBox]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL"} continue
+    if {$net eq "NULL" || [$iterm isClocked]} continue
     if {[string match clk* [[$iterm getMTerm] getName]]} continue
+    set is_output [$iterm isOutputSignal]
+    if {!$is_output && ![$iterm isInputSignal]} continue
+    if {$is_output && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set driver_is_tie 0
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} { set driver_is_tie 1 }
@@ -44,8 +51,14 @@ foreach macro [$block getInsts] {
     set driver [odb::dbInst_create $block $pin_driver_master $name]
     set pin_net [odb::dbNet_create $block ${name}_net]
     $iterm disconnect
-    [$driver findITerm A] connect $net
-    [$driver findITerm X] connect $pin_net
+    if {$is_output} {
+      [$driver findITerm A] connect $pin_net
+      [$driver findITerm X] connect $net
+      incr output_drivers
+    } else {
+      [$driver findITerm A] connect $net
+      [$driver findITerm X] connect $pin_net
+    }
     $iterm connect $pin_net
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
@@ -54,7 +67,7 @@ foreach macro [$block getInsts] {
 }
 global_connect
 foreach driver $pin_drivers { $driver setDoNotTouch 1 }
-puts "SRAM input drivers: [llength $pin_drivers]"
+puts "SRAM pin drivers: [expr {[llength $pin_drivers] - $output_drivers}] inputs, $output_drivers outputs"
 
 # SCAN CHAINS
 # Chains are stitched once the flops have their places. Their end nets run to

@@ -86,22 +86,39 @@ Each SRAM data, address and control input now has a ``buf_4`` 7 um outside the m
 No pin is over its slew limit at any corner, the two SRAM data nets that broke the antenna rule are now short, and the ``o21ai_4`` and the macro tree's top buffer are gone with the nets that caused them.
 The SRAM LEF copy now carries the gate area that each input reaches in the kit's netlist of the macro (0.6 um2, 0.222 um2 at the clock pins), not a flat 0.06 um2 (doc/plan.rst, Macro pins).
 
-Two SRAM read-data outputs remain over the macro's load limit::
+Two SRAM read-data outputs were over the macro's load limit in the run of ``290f104``::
 
    fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_sram_count_errors.u_macro/dout1[1] 47.41 fF (at most 27.56), u_sram_check_window.u_macro/dout1[13] 43.86 fF (at most 27.56)
 
 The repair cannot resize a macro, and the ECO's repair left them alone within its 5% margin.
-A buffer beside each such output is the cause-level fix, as for the inputs.
-We tried it in the ECO on a copy of the release database (a ``buf_4`` 10 um outside the macro at each pin, taking every load of the net, four nets changed).
-Its incremental detailed route stopped on the same untouched flop pin without an access point (DRT-1231), and a retry that routed that flop's nets again started from 24,392 violations and was stopped after two iterations (7,760 left), so it is not in the release.
-The fix belongs in the placement stage, beside the input drivers.
+A first attempt buffered them in the ECO on a copy of the release database (a ``buf_4`` 10 um outside the macro at each pin, taking every load of the net, four nets changed).
+Its incremental detailed route stopped on an untouched flop pin without an access point (DRT-1231), and a retry that routed that flop's nets again started from 24,392 violations and was stopped after two iterations (7,760 left).
+The second attempt mends the cause where the inputs were mended: the placement stage now puts a ``buf_4`` 7 um outside every used SRAM read-data output, so that the long net starts at a cell (``flow/place_repair.tcl``, 287 outputs beside the 449 inputs).
+The routed base of the full run of ``8e80642`` had no pin over its load or slew limit (the ECO session's figures before its repair), and its sign-off found load and slew misses only at a gate that the ECO had cloned (runs/eco_passes.rst).
 
-Seven leaves of the tree builder's ``rx_clk`` tree along the receive pins reach 154.7 ps at tt against 150 ps::
+Seven leaves of the tree builder's ``rx_clk`` tree along the receive pins reached 154.7 ps at tt against 150 ps in the run of ``290f104``::
 
    fail slew/func/tt_025C_1v80: 154.66 ps (at most 150), u_rx_capture.beat_bytes[5]$_DFF_P_/CLK; 7 of 11325 pins over
 
-The ``core_clk`` trees meet the limit, since their leaves are sized against it (0.25 ns at ss); the ``rx_clk`` tree builder's leaves are not.
-Both rows stand in ``signoff/pending`` after one attempt each.
+The ``core_clk`` trees met the limit, since their leaves are sized against it (0.25 ns at ss); the tree builder's leaves are not.
+The worst, ``clkbuf_leaf_17_rx_clk_regs``, a ``clkbuf_16`` for 7 capture flops and a load cell spread over 465 um, read 0.211 ns at ss on placement wires and 0.246 ns routed.
+The tree step now splits every tree builder leaf whose worst sink slew on placement wires is over 0.17 ns at ss in two along its longer side, a copy on the same input net at the centre of each half (``flow/clock_repair.tcl``), which split 4 leaves and left the worst at 0.160 ns.
+In the full run of ``8e80642`` no clock pin is over the limit::
+
+   slew/func/tt_025C_1v80: 142.77 ps (at most 150), u_checker.SUM[0].sum[2]$_DFFE_PN0P_/CLK; 0 of 11325 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - ``290f104``
+     - ``8e80642``
+   * - SRAM outputs over their load limit
+     - 2 (47.4 and 43.9 fF against 27.6 fF)
+     - none
+   * - clock pins over 150 ps at tt
+     - 7 of 11,325, worst 154.66 ps
+     - none, worst 142.77 ps
 
 Scan
 ----

@@ -198,12 +198,12 @@ est::set_parasitics_src placement
 # PASSES
 # A pass repairs, legalizes and routes again what it changed, and is extracted
 # again. The nets that it changes are repaired on placement estimates, which
-# have no detours and no coupling, and routed they came out 0.15 to 0.19 ns
-# slower than estimated when a pass changed 150 to 300 nets (a repair to
-# +0.118 ns read -0.04 ns routed). The setup repair therefore aims 0.15 ns
-# inside the limit, and the passes go on while a miss remains and the last
-# pass changed something, at most three.
-set setup_margin 0.15
+# have no detours and no coupling, and routed they came out 0.08 to 0.19 ns
+# slower than estimated when a pass changed 150 to 550 nets (repairs to
+# +0.061, +0.118 and +0.168 ns read -0.13, -0.04 and +0.09 ns routed). The
+# setup repair therefore aims 0.25 ns inside the limit, and the passes go on
+# while a miss remains and the last pass changed something, at most three.
+set setup_margin 0.25
 set passes 3
 for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$pass > 1 && [misses] == 0} {

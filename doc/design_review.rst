@@ -273,7 +273,7 @@ Bench runs passed in ``make signoff`` on ``e30fe55`` (all eleven on the RTL, and
 Status after the closure pass
 -----------------------------
 
-The layout of ``make signoff`` on a clean clone of ``290f104`` (runs/closure.rst, runs/signoff_result.rst):
+The layout of ``make signoff`` on a clean clone of ``64130cf`` (runs/closure.rst, runs/eco_passes.rst, runs/signoff_result.rst):
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +283,10 @@ The layout of ``make signoff`` on a clean clone of ``290f104`` (runs/closure.rst
      - result
    * - First full pass: trunk latency, branch balance
      - clock report
-     - passed at every corner: ``core_clk`` 3.09 ns and 0.37 ns at ss, gates at 0.90 ns against 1.0 +/- 0.25 ns
+     - passed at every corner: ``core_clk`` 3.18 ns and 0.44 ns at ss, gates at 0.91 ns against 1.0 +/- 0.25 ns
    * - First full pass: ``scan_en`` on one buffer, and ``test_mode`` with the same fault
      - sign-off ``electrical``
-     - passed for slew on both nets; two SRAM outputs over their load stay pending
+     - passed: no pin over its slew or load limit at any corner, the SRAM outputs included
    * - Review of the scripted clock trees, all seven rows
      - clock report, tree step log, ``make check-floorplan``, ``make scan-flush``
      - passed; the chain limit of 1,100 flops stands as the plan's change

@@ -285,7 +285,7 @@ Every power figure includes the SRAMs through their typical view and is an estim
 Figures of the last run
 -----------------------
 
-The figures below come from ``make signoff`` on a clean clone of commit ``290f104`` (``runs/signoff_result.rst``, ``runs/closure.rst``), the candidate for release 1.0.
+The figures below come from ``make signoff`` on a clean clone of commit ``64130cf`` (``runs/signoff_result.rst``, ``runs/closure.rst``, ``runs/eco_passes.rst``), the layout of release 1.0.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,71 +305,71 @@ Insertion and skew in ns from the clock pin, from the clock report of that run:
      - ff skew
    * - ``core_clk``, all (estimate)
      - 9,239 and 18
-     - 3.093
-     - 0.370
-     - 1.781
-     - 0.234
-     - 1.249
-     - 0.193
+     - 3.176
+     - 0.441
+     - 1.814
+     - 0.264
+     - 1.247
+     - 0.190
    * - ``core_clk``, ungated
      - 136
-     - 3.001
-     - 0.208
-     - 1.774
-     - 0.118
-     - 1.249
-     - 0.079
+     - 3.004
+     - 0.216
+     - 1.773
+     - 0.123
+     - 1.247
+     - 0.082
    * - ``core_clk``, checker gate
      - 4,852
-     - 3.093
-     - 0.361
-     - 1.781
-     - 0.207
-     - 1.236
-     - 0.148
+     - 3.087
+     - 0.351
+     - 1.786
+     - 0.213
+     - 1.237
+     - 0.150
    * - ``core_clk``, configuration gate
      - 675
-     - 3.069
-     - 0.257
-     - 1.748
-     - 0.145
+     - 3.074
+     - 0.261
+     - 1.749
+     - 0.147
      - 1.202
      - 0.101
    * - ``core_clk``, generator gate
      - 3,576
-     - 3.056
-     - 0.334
-     - 1.746
-     - 0.187
-     - 1.208
-     - 0.131
+     - 3.090
+     - 0.355
+     - 1.764
+     - 0.199
+     - 1.219
+     - 0.139
    * - ``core_clk``, macro gate (estimate)
      - 18 SRAM pins
-     - 3.039
-     - 0.300
-     - 1.730
-     - 0.183
-     - 1.179
-     - 0.122
+     - 3.176
+     - 0.429
+     - 1.814
+     - 0.264
+     - 1.235
+     - 0.178
    * - ``rx_clk``, all
      - 1,909
-     - 2.566
-     - 0.227
+     - 2.560
+     - 0.223
      - 1.414
-     - 0.097
-     - 0.938
-     - 0.057
+     - 0.103
+     - 0.943
+     - 0.072
    * - ``ring_clk``, all
      - 177
-     - 1.548
-     - 0.028
-     - 0.875
-     - 0.020
-     - 0.578
+     - 1.448
+     - 0.021
+     - 0.822
      - 0.014
+     - 0.545
+     - 0.010
 
 The rows marked as estimates end at SRAM clock pins, whose load comes from the typical view.
-The four regional gates' clock pins see the edge at 0.90 ns at ss, 0.53 ns at tt and 0.37 ns at ff.
+The four regional gates' clock pins see the edge at 0.91 ns at ss, 0.53 ns at tt and 0.37 ns at ff.
 The targets at ss are an insertion of 3.5 ns and a skew of 0.6 ns for ``core_clk``, and 3.0 ns and 0.5 ns for ``rx_clk``.
 
 The mean clock arrivals, against which the port budgets are measured and which the mapper's tree must match, are:
@@ -382,7 +382,7 @@ The mean clock arrivals, against which the port budgets are measured and which t
      - tt (ns)
      - ff (ns)
    * - ``core_clk``
-     - 2.80
+     - 2.81
      - 1.61
      - 1.11
    * - ``rx_clk``
@@ -419,11 +419,11 @@ Supplies and power
      -
      - estimate of `Supplies`_
    * - full load, sign-off workload
-     - 164.1 mW, of which 76.0 mW SRAM and 32.9 mW clock
-     - 656 mW
+     - 164.2 mW, of which 76.0 mW SRAM and 33.1 mW clock cells
+     - 657 mW
      - sign-off ``power``, estimate
    * - idle share of full load, standard cells at tt
-     - 6.9% (7.75 mW idle against 112.3 mW at full load; with the SRAMs 7.84 mW against 146.1 mW)
+     - 6.97% (7.83 mW idle against 112.2 mW at full load; with the SRAMs 7.91 mW against 146.0 mW)
      - the same
      - idle power check, estimate
 
@@ -470,35 +470,19 @@ Inputs agree with flat timing to within 0.1 ps, and every port lies within the r
      - 0.04
    * - test and scan
      - 0.93
-     - 0.22 + 0.08 model error
+     - 0.23 + 0.08 model error
      - 0.36
      - 0.09 + 0.03 model error
 
-Pending sign-off items
-~~~~~~~~~~~~~~~~~~~~~~
+Sign-off status
+~~~~~~~~~~~~~~~
 
-The block is not signed off.
-These rows stand on the pending list of the release run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - limit
-   * - SRAM output load at every corner
-     - ``u_sram_count_errors.u_macro/dout1[1]`` 47.41 fF, ``u_sram_check_window.u_macro/dout1[13]`` 43.86 fF at ss
-     - 27.56 fF, the macro's Liberty limit
-   * - clock pin slew at tt
-     - 154.66 ps on 7 of 11,325 clock pins, all leaves of the ``rx_clk`` tree along the receive pins
-     - 150 ps
-
-Setup, hold, the port budgets and the port register skew were met in both modes at every corner, and every other sign-off check passed.
+The block is signed off: ``make signoff`` ends ``SIGNOFF PASS`` with no pending row, and setup, hold, the port budgets and the port register skew are met in both modes at every corner.
+The worst setup slack is +0.087 ns at ss (generator frame state), the worst hold slack +0.064 ns at ff, the worst clock pin slew 142.8 ps at tt, and no pin is over its slew or load limit at any corner.
 
 Open items
 ----------
 
-- The two SRAM outputs over their load need a buffer beside each pin, as the inputs have; a layout with it has not been signed off.
-- The ``rx_clk`` leaves over 150 ps at tt need one size larger, which the tree builder's leaf sizing does not give.
+- The setup margin at ss is thin (+0.087 ns): the generator's frame-state and the checker's context-state paths run about twenty stages and are launched 0.27 to 0.34 ns later than they are captured, and the ECO closed them by resizing. A change that reroutes the generator or checker region needs the ECO again.
 - The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
 - The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.

@@ -125,7 +125,8 @@ The clock report of ``make signoff`` on a clean clone of ``290f104``, from the s
 
 At tt ``core_clk`` reads 1.781 ns and 0.234 ns, at ff 1.249 ns and 0.193 ns.
 Routed, the trees came out 0.2 ns earlier than the placement estimate at the latest sink and kept the spread (0.34 ns estimated, 0.37 ns routed), since every branch is built of the same cells.
-The clock-pin slew of the ``core_clk`` trees meets 150 ps at tt; seven leaves of the tree builder's ``rx_clk`` tree do not (154.7 ps), see runs/closure.rst.
+The clock-pin slew of the ``core_clk`` trees meets 150 ps at tt; seven leaves of the tree builder's ``rx_clk`` tree did not (154.7 ps).
+With those leaves split (runs/closure.rst), the layout of ``64130cf`` has no clock pin over 150 ps (worst 142.8 ps at tt), and reads ``core_clk`` 3.176 ns and 0.441 ns at ss, where the SRAM clock pins of the macro gate are latest (3.176 ns, an estimate), and ``rx_clk`` 2.560 ns and 0.223 ns.
 
 The review's three causes were all confirmed, and each is fixed: the padded branches no longer end after the checker's leaves (no branch is padded beyond the latest branch's own latency, and the branches end within 0.1 ns of each other), the checker's five ``clkbuf_16`` levels are gone, and every SRAM clock pin has its own driver.
 

@@ -4,6 +4,7 @@ Closure on the frozen outline
 The second full pass (runs/second_pass.rst, layout of ``e30fe55``) ended with four sign-off checks failing and two own checks missed.
 The closure pass built the frozen outline and mended each class of miss at its cause.
 Its layout is the one of ``make signoff`` on a clean clone of ``290f104`` (runs/signoff_result.rst), routed from commit ``a095d7e`` on, since the later commits change no step of the flow before the ECO.
+The release layout is the one of ``make signoff`` on a clean clone of ``64130cf``: the same flow with a buffer beside each SRAM read-data output, the tree builder's spread leaves split, and the ECO in passes (runs/eco_passes.rst).
 
 .. list-table::
    :header-rows: 1
@@ -11,46 +12,57 @@ Its layout is the one of ``make signoff`` on a clean clone of ``290f104`` (runs/
    * - class
      - second pass (``e30fe55``)
      - closure (``290f104``)
+     - release (``64130cf``)
      - record
    * - utilization over the L
      - 49.5% on the first outline
      - 45.9% on the frozen outline
+     - 45.9%
      - below
    * - ``core_clk`` insertion and skew at ss
      - 4.53 ns, 0.89 ns
      - 3.09 ns, 0.37 ns
+     - 3.18 ns, 0.44 ns
      - runs/clock_closure.rst
    * - regional gates at ss
      - 0.91 ns against 1.2 +/- 0.25 ns
      - 0.90 ns against 1.0 +/- 0.25 ns
+     - 0.91 ns against 1.0 +/- 0.25 ns
      - runs/clock_closure.rst
    * - setup at ss, ``func``
      - -0.202 ns on 34 endpoints
      - +0.133 ns
+     - +0.087 ns, after the ECO (routed base -0.35 ns)
      - below
    * - hold at ff
      - -0.0001 ns on one scan link
      - +0.049 ns (``shift`` +0.062 ns)
+     - +0.049 ns (removal), hold +0.064 ns
      - below
    * - slew at ss
      - 113 pins over 1.5 ns
+     - none
      - none
      - below
    * - load at ss
      - 2 pins (an ``o21ai_4`` at 342 fF, the macro tree's top buffer at 1,074 fF)
      - 2 SRAM outputs (47.4 and 43.9 fF against 27.6 fF)
-     - below, pending
+     - none
+     - below
    * - clock pin slew at tt
      - 271 ps on 1 pin
      - 154.7 ps on 7 pins of ``rx_clk``
-     - below, pending
+     - 142.8 ps, none over
+     - below
    * - antennas
      - 2 SRAM data nets
+     - none
      - none
      - below
    * - scan
      - 11 chains of 921 to 922, 283 and 167 flops, FIFO entries off scan
      - full scan, 9 x 1,024, 948 and 949, 167
+     - the same
      - below
 
 Outline and utilization
@@ -77,6 +89,8 @@ The first full sign-off run of this layout failed setup in ``shift``::
 
 Full scan moved chain 9 to ``rx_clk``, but ``constraints/shift.sdc`` still gave chains 0 to 9 ``core_clk`` budgets.
 With chains 9 and 10 on ``rx_clk`` the same layout meets setup (+0.133 ns) and hold in both modes.
+
+On the release layout the routed base read -0.35 ns at ss (166 endpoints, the checker's context state and the generator's frame state), and the ECO resized it to +0.087 ns at sign-off; runs/eco_passes.rst has the paths, the causes and the tries.
 
 Slew, load and antennas
 -----------------------

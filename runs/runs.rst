@@ -220,3 +220,43 @@ Columns that a run did not reach are empty.
      -
      - 44.8%
      -
+   * - ``make signoff`` on a clean clone, 8 threads: SRAM output buffers and split leaves; routed base -0.35 ns, the one-pass ECO left ``rx_clk`` open
+     - ``8e80642``
+     - GDS, ECO, sign-off
+     - -0.090
+     - -0.68
+     - +0.049
+     - 0
+     - 0
+     - 45.9%
+     - ``closure.rst``, ``eco_passes.rst``
+   * - ECO tries on the routed base of ``8e80642``, 8 threads, two side by side
+     - ``aa42fd3`` and variants
+     - ECO
+     - -0.13 to +0.09
+     -
+     - +0.05
+     -
+     - 0
+     -
+     - ``eco_passes.rst``
+   * - ``make signoff`` on a clean clone, 8 threads, stages up to routing from the run of ``8e80642``: release 1.0, SIGNOFF PASS
+     - ``64130cf``
+     - GDS, ECO, sign-off
+     - +0.087
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45.9%
+     - ``closure.rst``, ``eco_passes.rst``, ``signoff_result.rst``
+   * - ``make ci`` on a clean clone with an empty ``HOME``, 8 threads beside the ECO and sign-off runs, 52 minutes
+     - ``64130cf``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -

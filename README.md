@@ -10,19 +10,16 @@ The block is built flat in sky130hd at 10.24 ns (``core_clk``), with nine 256x32
 The picture shows the final layout of the last full run (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
 It is drawn by ``make picture``.
 
-**Status: not signed off.**
-The last full run is ``make signoff`` on a clean clone of commit ``290f104`` (runs/signoff_result.rst), the candidate for release 1.0.
-Sign-off ends ``SIGNOFF OPEN``: every check passes but two, whose misses stand in ``signoff/pending``:
-
-- ``electrical``: two SRAM outputs drive 47.4 fF and 43.9 fF against the macro's Liberty limit of 27.6 fF;
-- ``clocks``: 7 of 11,325 clock pins of the ``rx_clk`` tree reach 154.7 ps at tt against 150 ps.
-
-Every own check passes (clock report, utilization over the L, scan flush, four-state, idle power, views read-back), each with its bad case failing.
-``make signoff`` signs off the database of the ECO stage (``make eco``), which on this layout had nothing within its margin to repair and passed the routed database on unchanged.
+**Status: signed off (SIGNOFF PASS), release 1.0.**
+The last full run is ``make signoff`` on a clean clone of commit ``64130cf`` (runs/signoff_result.rst), 8 threads.
+Its clone took the flow's stages up to routing from the run of ``8e80642`` on the same clone, whose inputs those stages share, and ran the ECO, the final steps, sign-off, the views and the own checks anew.
+Sign-off ends ``SIGNOFF PASS`` with nothing pending, and every own check passes (clock report, utilization over the L, scan flush, four-state, idle power, views read-back), each with its bad case failing.
+``signoff run --release`` on the same layout at ``4428719``, which adds only the run's records to ``64130cf``, is in the Release 1.0 section.
+``make signoff`` signs off the database of the ECO stage (``make eco``), which on this layout repaired setup from -0.35 ns to +0.09 ns at ss in one pass (runs/eco_passes.rst).
 
 ## Targets
 
-Figures are from ``make signoff`` on a clean clone of ``290f104`` (runs/signoff_result.rst, runs/closure.rst), at ss (1.60 V, 100 C) unless stated.
+Figures are from ``make signoff`` on a clean clone of ``64130cf`` (runs/signoff_result.rst, runs/closure.rst, runs/eco_passes.rst), at ss (1.60 V, 100 C) unless stated.
 Every figure that includes an SRAM path or SRAM power is an estimate, since the macro has a typical Liberty view only.
 
 | target | specification | measured | status |
@@ -32,22 +29,22 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | request to beat | at most 7 cycles | 6 cycles | met |
 | first payload beat checked after its header's pop | at most 6 cycles | 5 cycles | met (checker assertion, every bench run) |
 | size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,231 synthesized cells at ``CHANNELS`` = 12 | sign-off ``size`` passes |
-| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | +0.133 ns | met |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.049 ns at ff (``shift`` +0.062 ns) | met |
+| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | +0.087 ns | met |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.049 ns at ff (removal; hold +0.064 ns in both modes) | met |
 | ``shift`` mode at 25 MHz | slack >= 0 | met in setup and hold | met |
 | port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met, port register skew 0.14 ns | met |
-| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 3.09 ns and 0.37 ns (1.78 and 0.23 at tt, 1.25 and 0.19 at ff) | met (clock report) |
-| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.57 ns and 0.23 ns | met (clock report) |
-| regional gates against their 1.0 ns trunk latency | within 0.25 ns | 0.90 ns at ss, all four | met (clock report) |
-| clock pin slew at tt | at most 150 ps | 154.7 ps on 7 of 11,325 pins, all on ``rx_clk`` | missed, pending |
-| slew and load | Liberty's and 1.5 ns | slew met; 2 SRAM outputs over their load | missed, pending |
-| idle standard-cell power | at most 15% of full load | 6.9% (7.75 mW against 112.3 mW at tt, estimate) | met (idle power check) |
+| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 3.18 ns and 0.44 ns (1.81 and 0.26 at tt, 1.25 and 0.19 at ff), estimates at the SRAM clock pins | met (clock report) |
+| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.56 ns and 0.22 ns | met (clock report) |
+| regional gates against their 1.0 ns trunk latency | within 0.25 ns | 0.91 ns at ss, all four | met (clock report) |
+| clock pin slew at tt | at most 150 ps | 142.8 ps, none of 11,325 pins over | met |
+| slew and load | Liberty's and 1.5 ns | no pin over at any corner | met |
+| idle standard-cell power | at most 15% of full load | 6.97% (7.83 mW against 112.2 mW at tt, estimate) | met (idle power check) |
 | static IR drop | at most 3% per rail | 0.04% (0.76 mV, estimate) | met (sign-off ``ir``) |
 | signal layers | met1 to met4 | met1 to met4 | met |
 | DRC, LVS, routing | clean | clean | met |
 | antennas | none | none | met |
 | equivalence, crossings, gate-level bench, scan flush, four-state | pass | pass | met |
-| utilization over the L | 46 +/- 2% | 45.9% (671,744 um2 of cells and taps, 1,716,413 um2 of macros) | met (floorplan check) |
+| utilization over the L | 46 +/- 2% | 45.9% (673,037 um2 of cells and taps, 1,716,413 um2 of macros) | met (floorplan check) |
 | die area | 7,000,000 to 7,082,000 um2 | 7,081,560 um2 | met (sign-off ``goals``) |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met |
 | coverage | 90% of lines and branches | 98.9% and 97.8% | met, in CI |
@@ -72,10 +69,9 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 
 ## Release 1.0
 
-Release 1.0 is to be cut from the ``make signoff`` that closes the two pending items, or lists them with their best figures after three attempts.
-Its candidate is the layout built by ``make signoff`` from a clean clone of ``290f104``: the RTL frozen at ``f462a80``, the frozen outline, full scan on twelve chains, the scripted ``core_clk`` trees and the incremental ECO stage, with the views listed above and the sign-off record in runs/signoff_result.rst and runs/signoff.csv.
-``signoff run --release`` has not been run on it, since its bars allow nothing open.
-Commits after ``290f104`` change only documents, the layout picture and the run records.
+Release 1.0 is the layout of ``make signoff`` on a clean clone of ``64130cf``: the RTL frozen at ``f462a80``, the frozen outline, full scan on twelve chains, the scripted ``core_clk`` trees with the tree builder's spread leaves split, a buffer beside every SRAM pin, and the ECO in passes, with the views listed above and the sign-off record in runs/signoff_result.rst and runs/signoff.csv.
+``signoff run --release`` on this layout is recorded below once it has run; its first run, from a checkout whose runs/signoff.csv still held the figures of ``290f104``, passed every check but ``record`` (``excepted_endpoints: 6458, recorded as 6296``), since the record is compared with the figures of the run being released.
+Commits after it change only documents and run records.
 
 ## Tools
 
@@ -90,7 +86,7 @@ make ci
 ```
 
 This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
-It passed on a clean clone of ``290f104`` with an empty ``HOME``, in 34 minutes on 8 threads beside the sign-off run.
+It passed on a clean clone of ``64130cf`` with an empty ``HOME``, in 52 minutes on 8 threads beside the ECO and sign-off runs (34 minutes on ``290f104`` beside one run).
 
 ## Build
 

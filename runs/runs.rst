@@ -260,3 +260,13 @@ Columns that a run did not reach are empty.
      -
      -
      -
+   * - ``signoff run --release`` on a clean checkout, the layout of ``64130cf``, 12 threads, 33 minutes: SIGNOFF PASS
+     - ``4428719``
+     - sign-off
+     - +0.087
+     - 0
+     - +0.049
+     - 0
+     - 0
+     -
+     - README, Release 1.0

@@ -70,7 +70,8 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 ## Release 1.0
 
 Release 1.0 is the layout of ``make signoff`` on a clean clone of ``64130cf``: the RTL frozen at ``f462a80``, the frozen outline, full scan on twelve chains, the scripted ``core_clk`` trees with the tree builder's spread leaves split, a buffer beside every SRAM pin, and the ECO in passes, with the views listed above and the sign-off record in runs/signoff_result.rst and runs/signoff.csv.
-``signoff run --release`` on this layout is recorded below once it has run; its first run, from a checkout whose runs/signoff.csv still held the figures of ``290f104``, passed every check but ``record`` (``excepted_endpoints: 6458, recorded as 6296``), since the record is compared with the figures of the run being released.
+``signoff run signoff/wadebridge_bert.toml --release`` on this layout, from a clean checkout of ``4428719`` (``64130cf`` with the run's records), with the ``lock`` check comparing the locked limits, ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, faults``, in 33 minutes on 12 threads.
+Its first run, from a checkout whose runs/signoff.csv still held the figures of ``290f104``, had passed every check but ``record`` (``excepted_endpoints: 6458, recorded as 6296``), since the record is compared with the figures of the run being released.
 Commits after it change only documents and run records.
 
 ## Tools

@@ -189,6 +189,58 @@ From its first valid beat after an enable, an enabled channel answers every requ
 The ranges of two enabled channels must not overlap, and a stream already chosen under an old range counts as part of its channel's range until that channel's second frame after the write.
 Where ranges overlap, a shared stream may repeat sequence numbers and payload, and no other stream is affected.
 
+Error insertion
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds single-bit error insertion on the transmit side, so that a link and its analyzer can be shown to count exactly what was injected.
+Writing 1 to bit 0 of ``TX_INSERT`` of channel *c* asks for one inverted payload bit on that channel.
+The inverted bit is the first payload bit of the channel's next transmit beat, which is bit 0 of byte 8 (``tx_data[64]``) on a start beat and bit 0 of byte 0 (``tx_data[0]``) on any other beat.
+Every beat of a frame carries payload, since frames are at least 64 bytes long.
+No header bit is ever inverted.
+Bit 0 of ``TX_INSERT`` reads 1 from the write until the beat that carries the inverted bit is chosen, and 0 after.
+
+The inversion is applied to the transmitted beat only.
+The stream's PRBS31 sequence runs on as if nothing had been inverted, so the bits after the inverted one, the rest of the frame and the stream's later frames are unchanged.
+In loopback, a frame that the receiver checks from its stored state therefore gets exactly one bit error, which adds one to the stream's ``BIT_ERRORS``, and the frames after it get none.
+
+A write of ``TX_INSERT`` takes effect at one rising edge of ``core_clk``, which the host cannot see, and is in effect once its done status can be captured.
+A write that takes effect at edge *w* is used by the first valid reply on the channel whose request was sampled at edge *w* - 3 or later.
+Each insertion is used by exactly one beat.
+
+Requests meet as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write of 1 while an insertion is pending on the channel
+     - joins it: one inverted bit in all
+   * - write of 1 at the edge where the pending insertion is used, that is, the edge that registers the beat of the request sampled at *w* - 4
+     - the beat carries the pending insertion, and the write leaves a new one pending for the channel's following beat: two inverted bits, in two beats of the channel
+   * - write of 0
+     - no effect
+   * - write while the channel is disabled (``TX_CONTROL`` bit 0 is 0), with or without a frame still open
+     - ignored, and bit 0 reads 0
+   * - write while the channel is enabled and still fetching its first stream after the enable
+     - taken, and used by the start beat of the channel's first frame (payload bit 0)
+   * - write of ``TX_CONTROL`` that disables the channel while an insertion is pending
+     - the insertion is dropped, bit 0 reads 0, and the rest of an open frame is sent without it
+   * - write of ``TX_CONTROL`` that keeps the channel enabled
+     - the insertion stays pending
+   * - core reset while an insertion is pending
+     - dropped, and ``TX_INSERT`` reads 0 after the reset
+   * - write while the core clears its memories
+     - refused with error = 1, like every ring command then, so no insertion is pending when clearing ends
+   * - insertion on the start beat of a frame that the receiver relocks on
+     - the inverted bit lands in the 31 payload bits that the receiver takes as its state, and is not itself compared
+
+The last case needs care in a loopback test.
+The receiver's state then holds the inverted bit, so the rest of the frame is compared with a wrong sequence, which gives many bit errors and in most cases a failed verdict.
+A frame of class lock, in order or lost also writes that wrong state back, so the stream's next frames are checked from it and fail until the relock rule takes the stream back.
+``BIT_ERRORS`` then rises by whatever these rules give for the received bits, not by one.
+A stream's first frame after clearing, a frame after a cut or failed frame, and a frame of a class other than in order all relock, so an exact count needs the insertion on a later beat or on a stream that is already locked.
+
 Receive
 -------
 
@@ -422,8 +474,8 @@ An address that is not listed, or a channel at or above ``CHANNELS``, reads 0 an
    * - 0x000
      - ``ID``
      - read
-     - 0x57420100
-     - block identity and version
+     - 0x57420101
+     - block identity 0x5742 in bits 31:16, major version in bits 15:8 and minor version in bits 7:0 (release 1.0 reads 0x57420100)
    * - 0x001
      - ``STATUS``
      - read
@@ -474,6 +526,11 @@ An address that is not listed, or a channel at or above ``CHANNELS``, reads 0 an
      - read, write
      - 0x00400040
      - bits 13:0 minimum length, bits 29:16 maximum length
+   * - 0x400 + *c*
+     - ``TX_INSERT``
+     - read, write
+     - 0
+     - bit 0 written as 1 asks for one inverted payload bit on channel *c*, and reads 1 while that insertion is pending (release 1.1)
 
 If the last stream is below the first, the channel sends the first stream only.
 A clear on write takes a count to zero, and an event in the same cycle is then counted, so the register reads 1.
@@ -511,3 +568,11 @@ Clearing and idle
 The clearing after a core reset sets every stream unlocked with no stored state, every counter to zero and every generator stream to its seed and sequence number 0.
 Clock gating inside the block is not visible at the ports.
 The block is idle when no channel is enabled on either side and the receive bus is idle, and its idle standard-cell power is then at most 15% of its power under full load.
+A pending insertion never keeps the block from idling, since a disabled channel drops it.
+
+Releases
+--------
+
+Release 1.1 adds ``TX_INSERT`` and error insertion (see Error insertion), and reads ``ID`` as 0x57420101.
+Release 1.0 has neither: it reads ``ID`` as 0x57420100, and addresses 0x400 to 0x4FF read 0 and ignore writes, as every unlisted address does.
+Ports, frames, the receive side and every other register are the same in both.

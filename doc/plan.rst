@@ -246,6 +246,30 @@ When a frame starts, the channel chooses its next stream and prefetches that str
 A prefetch of the stream that the channel is sending, or of one with a write-back still pending, takes its state from the context or the write-back register and never from the macro.
 At a frame's end its stream's next sequence number and PRBS state are written back.
 
+Error insertion (release 1.1)
+-----------------------------
+
+Release 1.1 adds ``TX_INSERT`` (``doc/interface.rst``, Error insertion) as an ECO on the signed-off layout of release 1.0.
+The RTL and bench change is the patch ``eco/tx_insert.patch``, which ``make`` applies to a copy of ``rtl/`` and ``tb/``, so the files of release 1.0 stay as they were.
+
+- ``config_registers`` decodes page 4 (``0x400`` + *c*, *c* below ``CHANNELS``) and drives ``insert_request[c]`` for one cycle when a write with bit 0 set is executed, in the same cycle that the other channel registers are written.
+  Its read multiplexer returns ``insert_pending[c]`` in bit 0 for page 4, and ``BLOCK_ID`` becomes 0x57420101.
+- Each channel of ``generator`` has a flag ``insert_pending``, set by ``insert_request[c]``, cleared when the select stage sends a beat of the channel, and held at 0 while ``TX_CONTROL`` bit 0 is 0.
+  Set wins over clear, which gives the interface's outcome for a write at the edge of use.
+- The select stage ORs the selected channel's flag into ``beat_insert_4`` when it sends a beat, and the flag goes with the beat to ``out_insert_5``.
+- The output register takes ``(assembled & byte_keep) ^ insert_mask``, where the mask has bit 64 on a start beat and bit 0 on any other.
+  The XOR sits in front of the register, because ``tx_data`` leaves the block with 4.6 ns of output delay and must come straight from its flop.
+  The loop stage, the write-back and every stored PRBS state are untouched, so the sequence runs on.
+
+The flags are clocked by the generator's gated clock.
+That gate is open whenever a transmit channel is enabled, and a write to a disabled channel is ignored, so a write that arrives while the gate is closed has nothing to set.
+A ``TX_CONTROL`` write that disables the last enabled channel at edge *t* closes the gate only after edge *t* + 1, because the gate's enable is registered, so that edge clears the channel's flag.
+The flags are therefore not added to ``generator_busy``, and a pending insertion never holds the gate open on an idle block.
+
+The change adds 14 flops (12 flags and two pipeline bits) and changes the next-state logic of three existing registers: ``tx_data[0]``, ``tx_data[64]`` and bit 0 of the configuration read register.
+The layout ECO (``flow/eco_insert.tcl``) starts from release 1.0's final database, copies the fan-in cones of the new and changed registers from the synthesis of the patched RTL, removes the old cones' cells that nothing else reads, places the new cells in free sites beside the cells they connect to, and routes the changed nets incrementally.
+The new flops are scan flops on the nearest leaf of the generator's or the configuration region's tree and join the nearest chain of ``core_clk``.
+
 Ring node and command handshake
 -------------------------------
 

@@ -86,6 +86,9 @@ signoff-early: place
 # ECO
 include flow/eco.mk
 
+# RELEASE 1.1 ECO
+include flow/eco_insert.mk
+
 # HAND-OFF VIEWS
 include scripts/views.mk
 

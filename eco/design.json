@@ -1,0 +1,102 @@
+{
+  "top": "wadebridge_bert",
+  "files": [
+    "build/eco/source/rtl/sram_256x32.v",
+    "build/eco/source/rtl/clock_gate.v",
+    "build/eco/source/rtl/synchronizer.v",
+    "build/eco/source/rtl/reset_synchronizer.v",
+    "build/eco/source/rtl/prbs31_expander.v",
+    "build/eco/source/rtl/rx_capture.v",
+    "build/eco/source/rtl/elastic_fifo.v",
+    "build/eco/source/rtl/sequence_tracker.v",
+    "build/eco/source/rtl/rx_checker.v",
+    "build/eco/source/rtl/counter_lane.v",
+    "build/eco/source/rtl/counter_bank.v",
+    "build/eco/source/rtl/generator.v",
+    "build/eco/source/rtl/config_registers.v",
+    "build/eco/source/rtl/ring_node.v",
+    "build/eco/source/rtl/wadebridge_bert.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10.24,
+      "target_ns": 10.24
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.238,
+      "target_ns": 10.238
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wadebridge_bert_tb",
+    "files": [
+      "build/eco/source/tb/bert_tb_pkg.sv",
+      "build/eco/source/tb/wadebridge_bert_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=classes",
+      "+test=lengths",
+      "+test=fifo +ppm=100",
+      "+test=fifo +ppm=-100",
+      "+test=ring",
+      "+test=resets",
+      "+test=idle",
+      "+test=rotation",
+      "+test=relock",
+      "+test=insert"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bert_model.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

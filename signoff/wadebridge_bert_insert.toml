@@ -1,0 +1,86 @@
+include = "signoff/wadebridge_bert.limits.toml"
+design = "eco/design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/wadebridge_bert/insert/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/wadebridge_bert/insert/6_final.odb"
+gds = "build/flow/results/sky130hd/wadebridge_bert/insert/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The layout is made with a copy of the macro's LEF that gives each input pin
+# an antenna gate area (flow/config.mk).
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The macro's view limits its address and mask inputs to 0.04 ns, which no
+# sky130hd cell drives at ss. The macro registers these pins in its own input
+# flops, and the SDC holds them, like every pin, to 1.5 ns.
+[[timing.macro_pin]]
+name = ["u_sram_*/addr0*", "u_sram_*/addr1*", "u_sram_*/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no sky130hd cell meets at ss; the SDC holds them to 1.5 ns"
+
+# Scan flops replace plain flops after synthesis and are stitched after
+# placement, with the chain ends gated by scan_en.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_fifo.write_gray", "u_elastic_fifo.read_gray", "u_elastic_fifo.drop_gray"]
+reason = "FIFO pointers and the drop count cross in Gray code into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_config_registers.ready"]
+reason = "ring handshake toggles and the core's ready level cross into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_fifo.ENTRY[*].entry_word"]
+to = ["u_checker.c1_bytes", "u_checker.c1_chan", "u_checker.c1_data", "u_checker.c1_eof", "u_checker.c1_sof"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and is not written again until the read pointer returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.posted_word", "u_ring_node.status_address"]
+to = ["u_ring_node.command_word"]
+reason = "the command word is taken three core cycles after the synchronized request toggle, and the ring side holds it until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.result_data", "u_ring_node.result_error"]
+to = ["u_ring_node.result_data_copy", "u_ring_node.result_error_copy"]
+reason = "the result is copied three ring cycles after the synchronized acknowledge toggle, and the core holds it until the next request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_reset_core.stage_first", "u_reset_core.stage_second", "u_reset_fifo_write.stage_first", "u_reset_fifo_write.stage_second", "u_sync_core_reset.stage_first", "u_sync_core_reset.stage_second"]
+reason = "the core reset asserts at once and is released through synchronizers in the core and rx_clk domains, and is seen by the ring side through a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_reset_rx.stage_first", "u_reset_rx.stage_second"]
+reason = "the receive reset asserts at once and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset_ring.stage_first", "u_reset_ring.stage_second", "u_sync_ring_reset.stage_first", "u_sync_ring_reset.stage_second"]
+reason = "the ring reset asserts at once and is released through its own synchronizer, and is seen by the core through another"

@@ -293,3 +293,46 @@ The layout of ``make signoff`` on a clean clone of ``64130cf`` (runs/closure.rst
    * - First full pass: 13 chains for 12 ports
      - ``make check-floorplan`` (``scan_chains``), ``make scan-flush``
      - passed with full scan on twelve chains
+
+Review of release 1.1
+---------------------
+
+Transmit error insertion (``TX_INSERT``, ``doc/interface.rst``, Error insertion) changes the register map and the generator's gated logic, so its specification and the patch's plan (``doc/plan.rst``, Error insertion) were reviewed against the requirements before the RTL was written, by working cases through the release 1.0 RTL cycle by cycle.
+The specification and the plan were then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - Channel 1 is disabled in the middle of a 9,216-byte frame and still requested, while channel 0 keeps the gate open. A ``TX_INSERT`` write to channel 1 sets the flag for one cycle, and the beat selected then is inverted. A disable at edge *t* likewise reaches the flag only at *t* + 1.
+     - medium
+     - The enable dominates the set and the hold of the flag, the write is qualified by ``tx_enable`` in ``config_registers``, and the select stage takes the flag only with ``selected_enable``.
+     - ``insert`` (write to a disabled channel with a frame open, disable while pending)
+   * - The outcomes hang on the write edge *w*, which no port shows, so a bench cannot tell whether one or two inverted bits are right. "Used by exactly one beat" contradicts the rows that drop an insertion.
+     - medium
+     - The interface gives *w* in port terms (the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes the update), says "at most one beat", and tells the host to write again only after bit 0 reads 0. ``insert_request`` is a combinational decode of the write cycle.
+     - ``insert`` (second write swept around the edge of use)
+   * - With ``THRESHOLD`` at 0, an insertion in in-order frame *F* fails its verdict. The note said that the frame after a failed frame relocks, while the receive rules relock the second frame after *F*'s end beat.
+     - low
+     - The note now names the second frame that starts after a failed frame's end beat.
+     - ``insert`` (relock case)
+   * - A ring reset or a receive reset alone while an insertion is pending had no stated outcome.
+     - low
+     - The interface says the insertion stays pending.
+     - ``insert``
+   * - The ECO's sign-off configuration had no ``[frozen]`` table.
+     - medium
+     - ``signoff/wadebridge_bert_insert.toml`` has ``[frozen]`` against release 1.0's final database, keeping ports, pins, pin order, outline, placement and the clock tree, with the added flops and removed cone cells as listed exceptions. ``equiv`` proves the logic against the patched synthesis.
+     - sign-off ``frozen`` and ``equiv`` of release 1.1
+   * - The ECO did not rewrite the chain list, so the scan flush and the floorplan check would read release 1.0's chain lengths. The plan allowed a configuration leaf for a flag, which would never be cleared once the ring command ends.
+     - medium
+     - The ECO writes the chain list again, and every new flop is a generator register on a leaf of the generator's gated clock.
+     - ``make scan-flush``, ``make check-floorplan-final`` and ``make clock-report`` on the release 1.1 database, ``equiv``
+   * - An RTL and a bench that both read "first payload bit" as the most significant bit (``tx_data[71]``) would pass together.
+     - medium
+     - The bench change is a patch of its own, written from the interface by an engineer who did not write the RTL, and a planted fault moves the inverted bit to ``tx_data[71]``.
+     - ``insert``, the ``[[fault]]`` of release 1.1's configuration

@@ -203,9 +203,11 @@ The inversion is applied to the transmitted beat only.
 The stream's PRBS31 sequence runs on as if nothing had been inverted, so the bits after the inverted one, the rest of the frame and the stream's later frames are unchanged.
 In loopback, a frame that the receiver checks from its stored state therefore gets exactly one bit error, which adds one to the stream's ``BIT_ERRORS``, and the frames after it get none.
 
-A write of ``TX_INSERT`` takes effect at one rising edge of ``core_clk``, which the host cannot see, and is in effect once its done status can be captured.
+A write of ``TX_INSERT`` takes effect at rising edge *w* of ``core_clk``, the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes its update (counting the first ``core_clk`` edge later than that one; where the two edges coincide, the synchronizer may take one edge more).
+It is in effect once its done status can be captured.
 A write that takes effect at edge *w* is used by the first valid reply on the channel whose request was sampled at edge *w* - 3 or later.
-Each insertion is used by exactly one beat.
+Each insertion is used by at most one beat, and by exactly one unless a case below drops it.
+A host that needs an exact count writes ``TX_INSERT`` again only after bit 0 reads 0.
 
 Requests meet as follows.
 
@@ -230,6 +232,8 @@ Requests meet as follows.
      - the insertion stays pending
    * - core reset while an insertion is pending
      - dropped, and ``TX_INSERT`` reads 0 after the reset
+   * - receive reset or ring reset alone while an insertion is pending
+     - the insertion stays pending
    * - write while the core clears its memories
      - refused with error = 1, like every ring command then, so no insertion is pending when clearing ends
    * - insertion on the start beat of a frame that the receiver relocks on
@@ -239,7 +243,7 @@ The last case needs care in a loopback test.
 The receiver's state then holds the inverted bit, so the rest of the frame is compared with a wrong sequence, which gives many bit errors and in most cases a failed verdict.
 A frame of class lock, in order or lost also writes that wrong state back, so the stream's next frames are checked from it and fail until the relock rule takes the stream back.
 ``BIT_ERRORS`` then rises by whatever these rules give for the received bits, not by one.
-A stream's first frame after clearing, a frame after a cut or failed frame, and a frame of a class other than in order all relock, so an exact count needs the insertion on a later beat or on a stream that is already locked.
+A stream's first frame after clearing, a frame of a class other than in order, the next frame after a cut frame, and the second frame that starts after a failed frame's end beat (with every later frame until one writes back) all relock, so an exact count needs the insertion on a later beat or on a frame that does not relock.
 
 Receive
 -------

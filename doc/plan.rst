@@ -250,13 +250,14 @@ Error insertion (release 1.1)
 -----------------------------
 
 Release 1.1 adds ``TX_INSERT`` (``doc/interface.rst``, Error insertion) as an ECO on the signed-off layout of release 1.0.
-The RTL and bench change is the patch ``eco/tx_insert.patch``, which ``make`` applies to a copy of ``rtl/`` and ``tb/``, so the files of release 1.0 stay as they were.
+The RTL change is the patch ``eco/tx_insert_rtl.patch`` and the bench change, written from the interface by an engineer who did not write the RTL, is ``eco/tx_insert_bench.patch``.
+``make eco-source`` applies both to a copy of ``rtl/`` and ``tb/``, so the files of release 1.0 stay as they were.
 
-- ``config_registers`` decodes page 4 (``0x400`` + *c*, *c* below ``CHANNELS``) and drives ``insert_request[c]`` for one cycle when a write with bit 0 set is executed, in the same cycle that the other channel registers are written.
+- ``config_registers`` decodes page 4 (``0x400`` + *c*, *c* below ``CHANNELS``) and drives ``insert_request[c]`` as a combinational decode of the write cycle (``write_now``), so the flag is set at the same edge *w* as the other channel registers.
   Its read multiplexer returns ``insert_pending[c]`` in bit 0 for page 4, and ``BLOCK_ID`` becomes 0x57420101.
-- Each channel of ``generator`` has a flag ``insert_pending``, set by ``insert_request[c]``, cleared when the select stage sends a beat of the channel, and held at 0 while ``TX_CONTROL`` bit 0 is 0.
-  Set wins over clear, which gives the interface's outcome for a write at the edge of use.
-- The select stage ORs the selected channel's flag into ``beat_insert_4`` when it sends a beat, and the flag goes with the beat to ``out_insert_5``.
+- Each channel of ``generator`` has a flag ``insert_pending``, whose next value is ``enable & (insert_request | (insert_pending & !used))``, where ``used`` is the select stage sending a beat of the channel.
+  The enable dominates both the set and the hold, so a write to a disabled channel never sets the flag, and set wins over use, which gives the interface's outcome for a write at the edge of use.
+- The select stage takes the selected channel's flag into ``beat_insert_4`` only together with ``selected_enable``, so a beat selected in the cycle after a disable carries no insertion, and the flag goes with the beat to ``out_insert_5``.
 - The output register takes ``(assembled & byte_keep) ^ insert_mask``, where the mask has bit 64 on a start beat and bit 0 on any other.
   The XOR sits in front of the register, because ``tx_data`` leaves the block with 4.6 ns of output delay and must come straight from its flop.
   The loop stage, the write-back and every stored PRBS state are untouched, so the sequence runs on.
@@ -268,7 +269,12 @@ The flags are therefore not added to ``generator_busy``, and a pending insertion
 
 The change adds 14 flops (12 flags and two pipeline bits) and changes the next-state logic of three existing registers: ``tx_data[0]``, ``tx_data[64]`` and bit 0 of the configuration read register.
 The layout ECO (``flow/eco_insert.tcl``) starts from release 1.0's final database, copies the fan-in cones of the new and changed registers from the synthesis of the patched RTL, removes the old cones' cells that nothing else reads, places the new cells in free sites beside the cells they connect to, and routes the changed nets incrementally.
-The new flops are scan flops on the nearest leaf of the generator's or the configuration region's tree and join the nearest chain of ``core_clk``.
+All 14 new flops are generator registers, so each is a scan flop on the nearest leaf of the generator's gated clock, and joins the ``core_clk`` chain whose flop lies nearest, right after that flop.
+The ECO writes the chain list again, which the scan flush, the floorplan check and the chain view read.
+The ten ``core_clk`` chains hold 921 or 922 flops, so a chain stays well under its limit of 1,100 even if every new flop joins it.
+The ECO has its own sign-off configuration, ``signoff/wadebridge_bert_insert.toml``, with the same locked limits and a ``[frozen]`` table against release 1.0's final database.
+It keeps ports, pins, pin order, outline, placement and the clock tree, with the added flops and the removed cone cells listed as exceptions.
+The logic is not kept, since the change is functional, and ``equiv`` proves the final netlist against the synthesis of the patched RTL instead.
 
 Ring node and command handshake
 -------------------------------

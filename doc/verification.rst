@@ -34,6 +34,8 @@ Bench runs
      - the generator's frames against the model, rotations of two to seven channels with one stream each, one and two foreign beats after a header, a shared stream, re-enabling a channel whose first stream has a write-back in flight
    * - ``relock``
      - failed verdicts on all 256 streams with the stream's next header before, on and after the cycle the verdict lands, two failures in a row, seeds split over several beats
+   * - ``insert`` (release 1.1)
+     - ``TX_INSERT`` on the start, middle and last beat of a frame on every channel, each outcome of the interface's table, the write at the edge of use swept over eight offsets, the relock case and exact ``BIT_ERRORS`` counts in loopback, and ``ID``
 
 The checker's latency assertions can still fire at the first clock edge of an RTL simulation that starts from random register values with ``core_rst_n`` already low at time zero (``+verilator+rand+reset+2``, seed 8 of the ``workload`` run).
 No reset edge occurs there, so the reset synchronizer keeps its random value until that first edge.
@@ -103,7 +105,21 @@ Own checks beside sign-off
 The scan flush is zero-delay, so shift hold rests on the sign-off timing of the ``shift`` mode.
 The idle run's receive bus carries random data with ``rx_valid`` low, which ``rx_capture`` still registers, so the idle figure is higher than with a quiet bus.
 
-Gaps
-----
+Release 1.1
+-----------
 
-- No bench case has a relocking frame that ends before its 31 seed bits. The specification says the stream's next frame then relocks, while both bench models keep the stream's old stored state there, so the bench would not agree with the specification on that case.
+Release 1.1's bench is release 1.0's with ``eco/tx_insert_bench.patch`` applied (``make eco-source``), written from the interface by an engineer who did not write the RTL patch.
+Every run of release 1.0 is kept, ``ID`` is expected as 0x57420101, and the ``insert`` run is added, so the bench has twelve runs.
+The bench's transmit model checks every valid beat, and allows a difference from the PRBS31 sequence only in the first payload bit (``tx_data[64]`` on a start beat, ``tx_data[0]`` otherwise) of the beat that the model expects to carry an insertion.
+It predicts the write edge as the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes the update.
+
+Release 1.0 listed one gap: a relocking frame that ends before its 31 seed bits.
+The specification says that the stream's next frame relocks, while both bench models kept the old stored state.
+Both models were corrected (``model/bert_model.py``, and the bench's model in the patch), ``model/make_cases.py`` writes the scenario ``short_seed`` (``tests/cases/short_seed_*.hex``), and the ``errors`` run of release 1.1 replays it on streams 40 to 44.
+Release 1.0's RTL already passes it, so the gap was in the models, and no RTL change followed.
+Regenerating the vectors left every earlier file in ``tests/cases/`` unchanged, and release 1.0's bench still passes.
+
+What the ``insert`` run cannot reach:
+
+- A write that lands while a channel fetches its first stream. A ring command takes about 2 us and the fetch ends within 64 cycles, so the run writes right after the enable, before any request, and checks that the start beat of the first frame carries the insertion.
+- The sweep around the edge of use runs on channel 0 only, with one phase between the clocks, whose edges never coincide in this bench.

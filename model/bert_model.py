@@ -254,7 +254,10 @@ class Checker:
         frame, record = self.open.pop(chan)
         stream = frame.stream
         self._count(stream, COUNTER_BIT_ERRORS, frame.errors)
-        if frame.klass in WRITER_CLASSES and frame.seed_count == 31:
+        # A frame that ends inside its seed has no state to store, so the stream's next frame relocks.
+        if frame.seed_count < 31:
+            self.relock_pending[stream] = True
+        elif frame.klass in WRITER_CLASSES:
             self.stored[stream] = frame.state
         failed = frame.errors > self.threshold or frame.received != frame.length
         if failed:

@@ -316,6 +316,63 @@ def classes_scenario():
     scene.write()
 
 
+def short_seed_scenario():
+    sender = Sender()
+    scene = Scenario("short_seed", enable_mask=0x000F, threshold=bm.THRESHOLD_RESET)
+
+    def beats(chan, frame, sizes=None):
+        return bm.split_frame(frame, chan, sizes)
+
+    # Each short frame is whole with 3 payload bytes, or 0, and its length field matches, so it passes its
+    # verdict. The frame after it continues the sequence from the short frame's last byte, so only a relock
+    # checks it clean. The frame after that has one bit flipped inside its first 31 payload bits, which costs
+    # one error when it continues and about half its bits when it relocks.
+    seed_flip = (17,)
+
+    # lost frame ends in its seed, next start beat back to back
+    lane = beats(0, sender.frame(40, 0))
+    lane += beats(0, sender.frame(40, 2, length=11))
+    lane += beats(0, sender.frame(40, 3))
+    lane += beats(0, sender.frame(40, 4, flips=seed_flip))
+    lane += beats(0, sender.frame(40, 5))
+    scene.add(lane)
+
+    # seed in 1-byte beats
+    split = beats(1, sender.frame(41, 0))
+    split += beats(1, sender.frame(41, 3, length=11), sizes=[8, 1])
+    split += beats(1, sender.frame(41, 4))
+    split += beats(1, sender.frame(41, 5, flips=seed_flip))
+
+    # relock after a cut, header-only frame
+    cut = beats(2, sender.frame(42, 0))
+    cut += beats(2, sender.frame(42, 1))[:1]
+    cut += beats(2, sender.frame(42, 2, length=8))
+    cut += beats(2, sender.frame(42, 3))
+    cut += beats(2, sender.frame(42, 4, flips=seed_flip))
+    cut += beats(2, sender.frame(42, 5))
+
+    # first frame after clearing, then a late frame between the short frame and the next writer
+    late = beats(3, sender.frame(43, 0, length=11))
+    late += beats(3, sender.frame(43, 1))
+    late += beats(3, sender.frame(43, 2, flips=seed_flip))
+    late += beats(3, sender.frame(44, 10))
+    late += beats(3, sender.frame(44, 12, length=11))
+    late += beats(3, sender.frame(44, 11, advance=False))
+    late += beats(3, sender.frame(44, 13))
+    late += beats(3, sender.frame(44, 14, flips=seed_flip))
+    scene.add(interleave(split, cut, late))
+
+    relocks = {stream: [r.relock for r in scene.records(stream)] for stream in range(40, 45)}
+    errors = {stream: [r.errors for r in scene.records(stream)] for stream in range(40, 45)}
+    assert relocks == {40: [True, True, True, False, False], 41: [True, True, True, False],
+                       42: [True, False, True, True, False, False], 43: [True, True, False],
+                       44: [True, True, True, True, False]}, relocks
+    assert errors == {40: [0, 0, 0, 1, 0], 41: [0, 0, 0, 1], 42: [0, 0, 0, 0, 1, 0], 43: [0, 0, 1],
+                      44: [0, 0, 0, 0, 1]}, errors
+    assert not any(r.failed for r in scene.checker.records)
+    scene.write()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     prbs_heads()
@@ -324,6 +381,7 @@ def main():
     saturation()
     errors_scenario()
     classes_scenario()
+    short_seed_scenario()
 
 
 if __name__ == "__main__":

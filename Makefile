@@ -93,14 +93,16 @@ include flow/eco_insert.mk
 include scripts/views.mk
 
 # FULL SIGN-OFF
-# Rebuilds the layout and its ECO, runs every sign-off check in both modes at
-# ss, tt and ff on the ECO's database, writes the views, runs the own checks
-# and their bad cases, and writes runs/signoff_result.rst. Every step runs
-# even after a failure.
+# Rebuilds release 1.0's layout and its closure ECO, runs every sign-off check
+# in both modes at ss, tt and ff on that database, writes the views and runs
+# the own checks and their bad cases. Release 1.1's ECO is then built from
+# that database and signed off in the same way with its own configuration,
+# and runs/signoff_result.rst gives both. Every step runs even after a failure.
 signoff: gds
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-source
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
 # CI
-ci: signoff-function check-floorplan check-floorplan-case signoff-early
-	@echo "ci: function checks, flow through placement, floorplan check and early sign-off passed"
+ci: signoff-function bench-insert check-floorplan check-floorplan-case signoff-early
+	@echo "ci: function checks of both releases, flow through placement, floorplan check and early sign-off passed"

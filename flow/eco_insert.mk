@@ -26,3 +26,52 @@ INSERT_CONFIG = signoff/wadebridge_bert_insert.toml
 
 bench-insert: eco-source
 	signoff run $(INSERT_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench_insert
+
+# SYNTHESIS OF RELEASE 1.1
+# The flow's own synthesis, on the patched copy, as the variant insert.
+INSERT_RESULTS = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/insert
+INSERT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=insert \
+	FILE_LIST=$(ECO_SOURCE)/files.f NUM_CORES=$(NUM_CORES)
+
+.PHONY: insert-synth insert
+
+insert-synth: $(INSERT_RESULTS)/1_2_yosys.v
+
+$(INSERT_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/files.f flow/config.mk
+	$(INSERT_ORFS) synth
+	test -s $@
+
+# LAYOUT ECO
+# flow/eco_cones.py finds the registers whose next-state cones differ between
+# release 1.0's synthesis and release 1.1's, and flow/eco_insert.tcl copies
+# those cones into release 1.0's final database. The flow's fill, report and
+# GDS steps then run on the result. Like the closure ECO, the stage runs again
+# only when the content of an input changes.
+INSERT_INPUTS = $(ECO_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yosys.v $(INSERT_RESULTS)/1_2_yosys.v \
+	$(BASE_RESULTS)/scan_chains.txt flow/eco_cones.py flow/eco_insert.tcl flow/route_setup.tcl flow/config.mk \
+	$(wildcard constraints/*.sdc) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF) \
+	$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+insert: $(INSERT_RESULTS)/6_final.gds
+
+$(INSERT_RESULTS)/inputs.sha256: $(ECO_RESULTS)/6_final.gds $(INSERT_RESULTS)/1_2_yosys.v FORCE
+	sha256sum $(INSERT_INPUTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(INSERT_RESULTS)/5_route.odb: $(INSERT_RESULTS)/inputs.sha256
+	rm -f $(INSERT_RESULTS)/5_route.* $(INSERT_RESULTS)/6_*
+	python3 flow/eco_cones.py --old $(BASE_RESULTS)/1_2_yosys.v --new $(INSERT_RESULTS)/1_2_yosys.v \
+	  --liberty $(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib --work $(INSERT_RESULTS)/compare \
+	  --output $(INSERT_RESULTS)/eco_plan.tcl
+	ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_DIR=$(INSERT_RESULTS) ECO_PLAN=$(INSERT_RESULTS)/eco_plan.tcl \
+	  SCAN_CHAINS=$(BASE_RESULTS)/scan_chains.txt SRAM_LIB=$(ECO_SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_insert.tcl > $(INSERT_RESULTS)/eco.log 2>&1 \
+	  || { tail -n 20 $(INSERT_RESULTS)/eco.log; rm -f $@; exit 1; }
+	test -s $@ && test -s $(INSERT_RESULTS)/5_route.sdc && test -s $(INSERT_RESULTS)/scan_chains.txt
+	touch $@
+
+$(INSERT_RESULTS)/6_final.gds: $(INSERT_RESULTS)/5_route.odb
+	$(INSERT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	test -s $(INSERT_RESULTS)/6_final.odb && test -s $@

@@ -10,6 +10,7 @@ fail() {
 
 # INPUTS
 FILE_LIST=${FOUR_STATE_FILES:-rtl/files.f}
+BENCH=${FOUR_STATE_BENCH:-tb/four_state_tb.v}
 OUT=${FOUR_STATE_OUT:-build/four_state}
 TIME_LIMIT=${FOUR_STATE_TIME_LIMIT:-120}
 
@@ -23,7 +24,7 @@ SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1r
 
 test -f "$FILE_LIST" || fail "no file list $FILE_LIST"
 mapfile -t RTL < <(grep -v '^[[:space:]]*$' "$FILE_LIST")
-for file in tb/four_state_tb.v "${RTL[@]}" "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$SRAM"; do
+for file in "$BENCH" "${RTL[@]}" "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$SRAM"; do
     test -f "$file" || fail "missing $file"
 done
 
@@ -46,7 +47,7 @@ test "$changed" -eq 2 || fail "the SRAM model edit changed $changed lines instea
 # library from warning about it.
 iverilog -V 2>&1 | head -n 1
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s four_state_tb -o "$OUT/four_state.vvp" \
-    tb/four_state_tb.v "${RTL[@]}" <(sram_model) "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" \
+    "$BENCH" "${RTL[@]}" <(sram_model) "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" \
     > "$OUT/compile.log" 2>&1
 status=$?
 cat "$OUT/compile.log"

@@ -5,7 +5,9 @@ IDLE_POWER_TABLE ?= $(IDLE_POWER_DIR)/idle_power.txt
 IDLE_POWER_THREADS ?= 4
 
 # An empty SPEF_TT estimates the wires from placement, for a database that is not routed yet.
-IDLE_POWER = python3 scripts/idle_power.py --odb $(FINAL_ODB) --spef "$(SPEF_TT)" --threads $(IDLE_POWER_THREADS)
+IDLE_POWER_DESIGN ?= design.json
+
+IDLE_POWER = python3 scripts/idle_power.py --design $(IDLE_POWER_DESIGN) --odb $(FINAL_ODB) --spef "$(SPEF_TT)" --threads $(IDLE_POWER_THREADS)
 
 .PHONY: idle-power idle-power-case
 

@@ -263,6 +263,7 @@ def parse_arguments():
     parser.add_argument("--table", type=Path, required=True)
     parser.add_argument("--work", type=Path, default=Path("build/idle_power/check"))
     parser.add_argument("--idle-edit", type=Path, help="netlist edit applied to the idle run only")
+    parser.add_argument("--design", default="design.json", help="design description naming the bench")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/func.sdc"))
     parser.add_argument("--cell-lib", type=Path,
                         default=pdk / "sky130_fd_sc_hd" / "lib" / f"sky130_fd_sc_hd__{CORNER}.lib")
@@ -287,7 +288,7 @@ def check(args):
     for tool in ("openroad", "yosys", "verilator"):
         if shutil.which(tool) is None:
             raise CheckError(f"missing tool: {tool}")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     bench_files = design["bench"]["files"]
     period_ns = design["clocks"][0]["period_ns"]
     require_file(args.odb, "database")

@@ -51,6 +51,34 @@ step clock-report-case make --no-print-directory clock-report-case
 step idle-power make --no-print-directory idle-power
 step idle-power-case make --no-print-directory idle-power-case
 
+# RELEASE 1.1
+# The ECO of release 1.1 is built from release 1.0's final database, then
+# signed off with its own configuration, and every own check runs again on
+# its database, chain list, patched sources and extraction. Both sign-off runs
+# record their figures, so the second waits for the first.
+insert=build/flow/results/sky130hd/wadebridge_bert/insert
+insert_vars="FINAL_ODB=$insert/6_final.odb SCAN_CHAINS=$insert/scan_chains.txt"
+step insert make --no-print-directory insert NUM_CORES=$threads
+step signoff-insert signoff run signoff/wadebridge_bert_insert.toml -j $threads --record --out $out/insert &
+signoff_insert_job=$!
+step views-insert make --no-print-directory views-only $insert_vars VIEWS_DIR=build/views_insert NUM_CORES=2
+step views-case-insert make --no-print-directory views-case $insert_vars VIEWS_DIR=build/views_insert
+step floorplan-insert make --no-print-directory check-floorplan-final $insert_vars NUM_CORES=2
+step four-state-insert make --no-print-directory four-state FOUR_STATE_FILES=build/eco/source/files.f \
+  FOUR_STATE_BENCH=build/eco/source/tb/four_state_tb.v FOUR_STATE_OUT=build/four_state_insert
+step scan-flush-insert make --no-print-directory scan-flush $insert_vars SCAN_FLUSH_BUILD=build/scan_flush_insert
+step scan-flush-case-insert make --no-print-directory scan-flush-case $insert_vars SCAN_FLUSH_BUILD=build/scan_flush_insert
+
+wait $signoff_insert_job || failed+=("signoff-insert")
+insert_spef=$out/insert/parasitics
+step clock-report-insert make --no-print-directory clock-report $insert_vars CLOCK_PARASITICS=$insert_spef \
+  CLOCK_WORK=build/clock_report_insert
+step clock-report-case-insert make --no-print-directory clock-report-case $insert_vars CLOCK_WORK=build/clock_report_insert
+step idle-power-insert make --no-print-directory idle-power $insert_vars SPEF_TT=$insert_spef/tt_025C_1v80.spef \
+  IDLE_POWER_DIR=build/idle_power_insert IDLE_POWER_DESIGN=eco/design.json
+step idle-power-case-insert make --no-print-directory idle-power-case $insert_vars SPEF_TT=$insert_spef/tt_025C_1v80.spef \
+  IDLE_POWER_DIR=build/idle_power_insert IDLE_POWER_DESIGN=eco/design.json
+
 python3 scripts/signoff_summary.py $out runs/signoff_result.rst
 
 if [ ${#failed[@]} -gt 0 ]; then

@@ -84,3 +84,117 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_reset_ring.stage_first", "u_reset_ring.stage_second", "u_sync_ring_reset.stage_first", "u_sync_ring_reset.stage_second"]
 reason = "the ring reset asserts at once and is released through its own synchronizer, and is seen by the core through another"
+
+# FAULTS OF THE NEW LOGIC
+# Each fault changes one operator, term, constant or reset of the insertion logic in the
+# patched copy, as a mutant would, and the bench must fail on it.
+[[fault]]
+name = "insert_beat_without_send"
+build = "sed -i -f tests/cases/insert_faults/beat_without_send.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_never_used"
+build = "sed -i -f tests/cases/insert_faults/flag_never_used.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_reset_value"
+build = "sed -i -f tests/cases/insert_faults/flag_reset_value.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_used_by_continue_only"
+build = "sed -i -f tests/cases/insert_faults/flag_used_by_continue_only.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_used_by_start_only"
+build = "sed -i -f tests/cases/insert_faults/flag_used_by_start_only.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_without_enable"
+build = "sed -i -f tests/cases/insert_faults/flag_without_enable.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_without_hold"
+build = "sed -i -f tests/cases/insert_faults/flag_without_hold.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_without_request"
+build = "sed -i -f tests/cases/insert_faults/flag_without_request.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_identity_version"
+build = "sed -i -f tests/cases/insert_faults/identity_version.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_bit_71"
+build = "sed -i -f tests/cases/insert_faults/mask_bit_71.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_forces_one"
+build = "sed -i -f tests/cases/insert_faults/mask_forces_one.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_start_swapped"
+build = "sed -i -f tests/cases/insert_faults/mask_start_swapped.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_without_start_term"
+build = "sed -i -f tests/cases/insert_faults/mask_without_start_term.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_output_stage_stuck"
+build = "sed -i -f tests/cases/insert_faults/output_stage_stuck.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_page_constant"
+build = "sed -i -f tests/cases/insert_faults/page_constant.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_read_stuck_zero"
+build = "sed -i -f tests/cases/insert_faults/read_stuck_zero.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_channel"
+build = "sed -i -f tests/cases/insert_faults/request_without_channel.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_data"
+build = "sed -i -f tests/cases/insert_faults/request_without_data.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_enable"
+build = "sed -i -f tests/cases/insert_faults/request_without_enable.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_page"
+build = "sed -i -f tests/cases/insert_faults/request_without_page.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_write"
+build = "sed -i -f tests/cases/insert_faults/request_without_write.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_selected_without_enable"
+build = "sed -i -f tests/cases/insert_faults/selected_without_enable.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+

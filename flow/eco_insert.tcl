@@ -1,0 +1,586 @@
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_lib $::env(SRAM_LIB)
+set eco_dir $::env(ECO_DIR)
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set prefix eco_insert_
+set start [clock seconds]
+
+proc step {name} {
+  puts "ECO: $name at [expr {[clock seconds] - $::start}] s"
+}
+
+proc figures {name} {
+  puts "ECO figures $name:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "ECO $name: setup endpoints [sta::endpoint_violation_count max],\
+    hold endpoints [sta::endpoint_violation_count min],\
+    slew pins [sta::max_slew_violation_count],\
+    load pins [sta::max_capacitance_violation_count]"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc misses {} {
+  expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+        + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# DESIGN AND TIMING
+read_db $::env(ECO_INPUT)
+define_corners slow fast
+read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $sram_lib
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO_PLAN)
+
+# PARASITICS
+# OpenRCX rewrites every wire that it extracts, and the detailed router then
+# reads some of them back as diagonal segments (DRT-1010), so a copy of each
+# wire is put back after extraction.
+proc extract {name} {
+  global rules eco_dir
+  define_process_corner -ext_model_index 0 X
+  foreach {corner extreme} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$extreme.calibre
+    write_spef $eco_dir/${name}_$extreme.spef
+  }
+  foreach {corner extreme} {slow max fast min} {
+    read_spef -corner $corner $eco_dir/${name}_$extreme.spef
+  }
+}
+
+proc extract_keeping_wires {name} {
+  global block
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend kept $net $copy
+  }
+  extract $name
+  foreach {net copy} $kept {
+    $net destroyParasitics
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}
+
+# OPEN NETS
+# A net is open when the extracted connections of its wire number fewer than
+# its pins. The SPEF escapes every special character, and the database keeps
+# only the escapes of brackets and slashes.
+proc db_net {name} {
+  global block
+  regsub -all {\\([^][/])} $name {\1} kept
+  set net [$block findNet $kept]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+  return $net
+}
+
+proc open_nets {spef} {
+  set f [open $spef]
+  set names [dict create]
+  set open {}
+  set checked 0
+  set net ""
+  set state none
+  while {[gets $f line] >= 0} {
+    if {$line eq "*NAME_MAP"} { set state map; continue }
+    if {$line eq "*PORTS"} { set state none; continue }
+    if {$state eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+      continue
+    }
+    if {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+      set net [dict get $names $index]
+      set state conn_wait
+      set count 0
+      continue
+    }
+    if {$state eq "conn_wait" && $line eq "*CONN"} { set state conn; continue }
+    if {$state eq "conn"} {
+      if {[regexp {^\*[PI] } $line]} { incr count; continue }
+      set state none
+      set found [db_net $net]
+      if {$found eq "NULL"} {
+        close $f
+        utl::error FLW 92 "Net $net of $spef is not in the database."
+      }
+      set pins [expr {[llength [$found getITerms]] + [llength [$found getBTerms]]}]
+      incr checked
+      if {$count < $pins} { lappend open $found }
+    }
+  }
+  close $f
+  if {$checked == 0} { utl::error FLW 93 "No net read from $spef." }
+  puts "ECO: $checked extracted nets checked, [llength $open] open"
+  return $open
+}
+
+extract_keeping_wires before
+step "extraction"
+figures "before"
+
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+remove_fillers
+set_routing_layers -signal met1-met4 -clock met3-met4
+source flow/route_setup.tcl
+set cells_before [cell_state $block]
+set pins_before [net_pins $block]
+
+# CONE COPY
+# Cone boundaries are found in the database by name: a register's or macro's
+# output pin, and an input port. Where a port or a macro output drives only a
+# buffer, the buffer's output is taken, so that the port keeps its buffer and
+# the macro pin its single load.
+proc plain {name} {
+  regsub -all {[^A-Za-z0-9_]+} $name _ plain
+  return [string trim $plain _]
+}
+
+proc driven_net {iterm} {
+  global block prefix
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${prefix}[plain [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc past_buffer {net} {
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {__buf_} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} { return [$output getNet] }
+    }
+  }
+  return $net
+}
+
+# The database keeps bus indices in instance names escaped.
+proc db_name {name} {
+  regsub -all {([][])} [string map {\\ {}} $name] {\\\1} escaped
+  return $escaped
+}
+
+proc lookup_inst {name} {
+  global block
+  return [$block findInst [db_name $name]]
+}
+
+proc find_inst {name} {
+  set inst [lookup_inst $name]
+  if {$inst eq "NULL"} { utl::error FLW 90 "Instance $name is not in the database." }
+  return $inst
+}
+
+set new_cells {}
+set reused 0
+set memo [dict create]
+proc materialize {net} {
+  global block db prefix eco_nets eco_cells memo new_cells reused
+  if {[dict exists $memo $net]} { return [dict get $memo $net] }
+  set source [dict get $eco_nets $net]
+  switch [lindex $source 0] {
+    port {
+      set result [past_buffer [[$block findBTerm [lindex $source 1]] getNet]]
+    }
+    register {
+      set result [driven_net [[find_inst [lindex $source 1]] findITerm [lindex $source 2]]]
+    }
+    macro {
+      set result [past_buffer [driven_net [[find_inst [lindex $source 1]] findITerm [lindex $source 2]]]]
+    }
+    constant {
+      set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] "${prefix}tie_[dict size $memo]"]
+      lappend new_cells $tie
+      set result [odb::dbNet_create $block "${prefix}tie_[dict size $memo]_net"]
+      [$tie findITerm [expr {[lindex $source 1] ? "HI" : "LO"}]] connect $result
+    }
+    logic {
+      lassign $source kind instance pin old_net old_instance old_pin
+      set result "NULL"
+      if {$old_instance ne ""} {
+        set twin [lookup_inst $old_instance]
+        if {$twin ne "NULL" && [$twin findITerm $old_pin] ne "NULL"} {
+          set result [[$twin findITerm $old_pin] getNet]
+          if {$result ne "NULL"} { incr reused }
+        }
+      }
+      if {$result eq "NULL"} {
+        lassign [dict get $eco_cells $instance] master pins
+        set cell [odb::dbInst_create $block [$db findMaster $master] "${prefix}[plain $instance]"]
+        lappend new_cells $cell
+        dict for {cell_pin cell_net} $pins {
+          if {$cell_net eq $net} {
+            set result [odb::dbNet_create $block "${prefix}[plain $net]"]
+            [$cell findITerm $cell_pin] connect $result
+          }
+        }
+        dict set memo $net $result
+        dict for {cell_pin cell_net} $pins {
+          if {$cell_net eq $net} continue
+          set iterm [$cell findITerm $cell_pin]
+          if {[$iterm isOutputSignal]} continue
+          $iterm connect [materialize $cell_net]
+        }
+      }
+    }
+  }
+  dict set memo $net $result
+  return $result
+}
+
+# Added registers are created first, since the new cones read them.
+set added_flops {}
+foreach entry $eco_added {
+  lassign $entry name master pins clock siblings anchors
+  set flop [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+  lappend added_flops $flop
+  lappend new_cells $flop
+}
+set old_nets {}
+foreach entry $eco_targets {
+  lassign $entry name pin net
+  set iterm [[find_inst $name] findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [materialize $net]
+}
+foreach entry $eco_added flop $added_flops {
+  lassign $entry name master pins clock siblings anchors
+  dict for {pin net} $pins {
+    if {$pin eq "CLK" || [[$flop findITerm $pin] isOutputSignal]} continue
+    [$flop findITerm $pin] connect [materialize $net]
+  }
+}
+global_connect
+puts "ECO: [llength $eco_targets] register pins rewired, [llength $added_flops] registers added,\
+  [llength $new_cells] cells created, $reused nets taken from the database"
+
+# DEAD LOGIC
+# Each replaced net is removed with the cells that drove only it, back to the
+# registers, ports and macros.
+set removed_cells {}
+proc sweep {net} {
+  global removed_cells block
+  if {$net eq "NULL"} return
+  if {[llength [$net getBTerms]] > 0} return
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    return
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [$driver getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]} return
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} return
+      }
+    }
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  lappend removed_cells "[$driver getName] ([$master getName])"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { sweep $input }
+}
+foreach net [lsort -unique $old_nets] { sweep $net }
+puts "ECO: [llength $removed_cells] cells removed"
+foreach cell $removed_cells { puts "ECO: removed $cell" }
+step "cone copy"
+
+# PLACEMENT
+# A new flop starts at the centre of the registers of its own clock that its
+# logic reads or feeds, so that it sits among them and beside their clock
+# leaves. Each new logic cell starts at the centre of the placed cells that it
+# connects to,
+# taken again until every new cell is placed and at least twice, so that
+# chains of new cells settle between their ends. Every
+# other cell is locked for the legalizer, which then puts the new cells in the
+# nearest free sites.
+proc neighbours_centre {cell} {
+  global new_cells
+  set xs {}
+  set ys {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $cell || [$inst getPlacementStatus] eq "NONE"} continue
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} { return {} }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+               [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+foreach entry $eco_added flop $added_flops {
+  lassign $entry name master pins clock siblings anchors
+  set xs {}
+  set ys {}
+  foreach anchor $anchors {
+    lassign [[find_inst $anchor] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  $flop setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $flop setPlacementStatus PLACED
+}
+set logic_cells [lmap cell $new_cells {
+  if {[lsearch -exact $added_flops $cell] >= 0 && [$cell getPlacementStatus] ne "NONE"} continue
+  set cell
+}]
+for {set round 0} {$round < 30} {incr round} {
+  set unplaced 0
+  foreach cell $logic_cells {
+    if {[$cell getPlacementStatus] eq "NONE"} { incr unplaced }
+  }
+  if {$unplaced == 0 && $round >= 2} break
+  foreach cell $logic_cells {
+    set centre [neighbours_centre $cell]
+    if {$centre eq {}} continue
+    $cell setLocation {*}$centre
+    $cell setPlacementStatus PLACED
+  }
+}
+foreach cell $new_cells {
+  if {[$cell getPlacementStatus] eq "NONE"} {
+    utl::error FLW 91 "New cell [$cell getName] connects to no placed cell."
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_cells $inst] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+# A new cell that abuts a routed cell can cover the pin access point that the
+# router stored for it (DRT-1231), so new cells keep one site clear each side.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach cell $new_cells {
+  puts "ECO: placed [$cell getName] ([[$cell getMaster] getName]) at [lmap v [$cell getLocation] {expr {$v / double($dbu)}}]"
+}
+step "placement"
+
+# CLOCKS
+# Each added flop hangs on the leaf of its own region's tree that has a sink
+# nearest to it. The candidates are the leaves of the registers that share its
+# clock in the synthesized netlist.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+foreach entry $eco_added flop $added_flops {
+  lassign $entry name master pins clock siblings anchors
+  set best {}
+  foreach sibling $siblings {
+    set inst [lookup_inst $sibling]
+    if {$inst eq "NULL"} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} continue
+    set gap [distance $flop $inst]
+    if {$best eq {} || $gap < [lindex $best 0]} { set best [list $gap $leaf $sibling] }
+  }
+  if {$best eq {}} { utl::error FLW 94 "No clock leaf found for $name." }
+  [$flop findITerm CLK] connect [lindex $best 1]
+  puts "ECO: $name on leaf [[lindex $best 1] getName] beside [lindex $best 2], [format %.1f [expr {[lindex $best 0] / double($dbu)}]] um"
+}
+step "clocks"
+
+# SCAN
+# Each added flop joins the chain of its clock port whose flop lies nearest,
+# right after that flop, and the chain list is written again.
+set chain_file [open $::env(SCAN_CHAINS)]
+set chains [dict create]
+foreach line [split [string trim [read $chain_file]] \n] {
+  lassign $line chain port index name
+  dict lappend chains $chain [list $port [string map {\\ {}} $name]]
+}
+close $chain_file
+foreach flop $added_flops {
+  set best {}
+  dict for {chain members} $chains {
+    set count [llength $members]
+    for {set index 0} {$index < $count - 1} {incr index} {
+      lassign [lindex $members $index] port name
+      if {$port ne "core_clk"} continue
+      set gap [distance $flop [find_inst $name]]
+      if {$best eq {} || $gap < [lindex $best 0]} { set best [list $gap $chain $index] }
+    }
+  }
+  lassign $best gap chain index
+  set members [dict get $chains $chain]
+  set previous [find_inst [lindex $members $index 1]]
+  set following [find_inst [lindex $members [expr {$index + 1}] 1]]
+  set link [[$following findITerm SCD] getNet]
+  [$flop findITerm SCD] connect $link
+  [$flop findITerm SCE] connect [[$previous findITerm SCE] getNet]
+  [$following findITerm SCD] disconnect
+  [$following findITerm SCD] connect [driven_net [$flop findITerm Q]]
+  dict set chains $chain [linsert $members [expr {$index + 1}] [list core_clk [$flop getName]]]
+  puts "ECO: [$flop getName] joins chain $chain after [$previous getName]"
+}
+set chain_file [open $eco_dir/scan_chains.txt w]
+dict for {chain members} $chains {
+  set index 0
+  foreach member $members {
+    lassign $member port name
+    puts $chain_file "$chain $port $index [db_name $name]"
+    incr index
+  }
+}
+close $chain_file
+step "scan"
+
+# ROUTING
+# A net is routed again when its pins changed or a cell on it was placed.
+set cells_after [cell_state $block]
+set pins_after [net_pins $block]
+set changed {}
+dict for {name pins} $pins_after {
+  set net [$block findNet $name]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    if {![dict exists $cells_before $inst] || [dict get $cells_before $inst] ne [dict get $cells_after $inst]} {
+      lappend changed $net
+      break
+    }
+  }
+}
+puts "ECO: [llength $changed] nets changed: [lmap net $changed {$net getName}]"
+
+# The global router stops in its dirty-net update on nets that were destroyed
+# while it ran incrementally (signal 11 in updateDirtyRoutes), so every edit
+# above is made first. Each changed net is then marked for the router by
+# disconnecting and connecting one of its pins, and loses its wires.
+global_route -start_incremental
+foreach net $changed {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+step "global routing"
+
+set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+step "detailed routing"
+
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_round
+}
+set antennas [check_antennas]
+set violations [drt::detailed_route_num_drvs]
+step "antenna rounds ($antenna_round)"
+if {$antennas > 0 || $violations > 0} {
+  utl::error FLW 95 "ECO left $antennas antenna nets and $violations routing violations."
+}
+
+# CONNECTIONS
+# Each open net is routed again from a new global route, at most twice.
+for {set try 0} {1} {incr try} {
+  extract_keeping_wires after
+  set open [open_nets $eco_dir/after_max.spef]
+  if {[llength $open] == 0} break
+  if {$try >= 2} {
+    utl::error FLW 96 "ECO left [llength $open] open nets: [lmap net $open {$net getName}]"
+  }
+  global_route -start_incremental
+  foreach net $open {
+    puts "ECO: [$net getName] is open and is routed again"
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  if {[drt::detailed_route_num_drvs] > 0 || [check_antennas] > 0} {
+    utl::error FLW 97 "ECO rerouting of open nets left routing violations or antennas."
+  }
+}
+step "connections"
+figures "after"
+
+# RESULT
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+step "done"

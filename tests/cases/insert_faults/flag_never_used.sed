@@ -1,0 +1,1 @@
+s/(insert_flag \&\& !(select_hit \&\& (select_start || select_continue)))/insert_flag/

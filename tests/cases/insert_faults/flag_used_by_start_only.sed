@@ -1,0 +1,1 @@
+s/!(select_hit \&\& (select_start || select_continue))/!(select_hit \&\& select_start)/

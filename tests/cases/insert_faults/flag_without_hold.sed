@@ -1,0 +1,1 @@
+s/|| (insert_flag \&\& !(select_hit/|| (1'b0 \&\& !(select_hit/

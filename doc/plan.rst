@@ -268,10 +268,12 @@ A ``TX_CONTROL`` write that disables the last enabled channel at edge *t* closes
 The flags are therefore not added to ``generator_busy``, and a pending insertion never holds the gate open on an idle block.
 
 The change adds 14 flops (12 flags and two pipeline bits) and changes the next-state logic of three existing registers: ``tx_data[0]``, ``tx_data[64]`` and bit 0 of the configuration read register.
+The page-4 read is ORed in beside the channel read multiplexer rather than added to it.
+That multiplexer is a chain of priority stages in the synthesized netlist, and with twelve more stages the first ECO trial gave a chain of 75 gates into bit 0 that missed setup by 0.53 ns at ss.
 The layout ECO (``flow/eco_insert.tcl``) starts from release 1.0's final database, copies the fan-in cones of the new and changed registers from the synthesis of the patched RTL, removes the old cones' cells that nothing else reads, places the new cells in free sites beside the cells they connect to, and routes the changed nets incrementally.
 All 14 new flops are generator registers, so each is a scan flop on the nearest leaf of the generator's gated clock, and joins the ``core_clk`` chain whose flop lies nearest, right after that flop.
 The ECO writes the chain list again, which the scan flush, the floorplan check and the chain view read.
-The ten ``core_clk`` chains hold 921 or 922 flops, so a chain stays well under its limit of 1,100 even if every new flop joins it.
+The nine ``core_clk`` chains hold 1,024 flops (chain 8 1,025), so a chain stays under its limit of 1,100 even if every new flop joins it.
 The ECO has its own sign-off configuration, ``signoff/wadebridge_bert_insert.toml``, with the same locked limits and a ``[frozen]`` table against release 1.0's final database.
 It keeps ports, pins, pin order, outline, placement and the clock tree, with the added flops and the removed cone cells listed as exceptions.
 The logic is not kept, since the change is functional, and ``equiv`` proves the final netlist against the synthesis of the patched RTL instead.

@@ -33,15 +33,34 @@
              assign rx_enable[c] = rx_check;
              assign tx_control[c*24 +: 24] = {tx_last, tx_first, 6'd0, tx_random, tx_enable};
              assign tx_length[c*30 +: 30] = {length_max, 2'd0, length_min};
-@@ -128,6 +134,8 @@
-                     channel_value = {8'd0, tx_control[i*24 +: 24]};
-                 if (address_page == 4'h3)
-                     channel_value = {2'd0, tx_length[i*30 +: 30]};
-+                if (address_page == 4'h4)
-+                    channel_value = {31'd0, insert_pending[i]};
-             end
+@@ -132,6 +138,18 @@
          end
      end
+ 
++    // The pending insertions are ORed in beside the channel multiplexer, whose chain of priority stages
++    // already takes most of the cycle at ss, rather than adding twelve stages to it.
++    reg insert_value;
++
++    always @(*) begin
++        insert_value = 1'b0;
++        for (i = 0; i < CHANNELS; i = i + 1)
++            insert_value = insert_value | ((address_index == i[7:0]) && insert_pending[i]);
++    end
++
++    wire insert_read = (address_page == 4'h4) && insert_value;
++
+     // COMMAND EXECUTION
+     always @(posedge clock or negedge reset_n) begin
+         if (!reset_n) begin
+@@ -202,7 +220,7 @@
+                     else if (is_threshold)
+                         read_value <= {16'd0, threshold};
+                     else
+-                        read_value <= channel_value;
++                        read_value <= channel_value | {31'd0, insert_read};
+                     status_read <= is_status;
+                     state <= STATE_READ_CAPTURE;
+                 end
 --- a/rtl/generator.v
 +++ b/rtl/generator.v
 @@ -11,6 +11,7 @@

@@ -292,6 +292,204 @@ def prove(old, new, work, liberty):
     return unproven
 
 
+def cell_functions(liberty):
+    """Each cell's output functions from Liberty, as Python expressions over its pins."""
+    functions = {}
+    cell = pin = None
+    for line in open(liberty):
+        match = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            text = match.group(1).replace("!", "~").replace("+", "|").replace("*", "&")
+            functions.setdefault(cell, {})[pin] = compile(text, f"{cell}/{pin}", "eval")
+    return functions
+
+
+def simulate(netlist, functions, boundary, mask):
+    """Values of every net for the random words that boundary() gives each cut point and port."""
+    values = {}
+    for port in netlist.inputs:
+        values[port] = boundary(("port", port))
+    for instance, (master, pins) in netlist.cells.items():
+        kind = netlist.kind(instance)
+        if kind in ("register", "macro"):
+            name = netlist.key(instance) if kind == "register" and "dlclkp" not in master else instance
+            for pin, net in pins.items():
+                if net is not None and (Netlist.is_output(master, pin) or pin == "GCLK"):
+                    values[net] = boundary(("cut", name, pin))
+        elif kind == "constant":
+            for pin, net in pins.items():
+                if net is not None:
+                    values[net] = mask if pin == "HI" else 0
+    for start in list(netlist.driver):
+        if start in values:
+            continue
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == "port":
+                values[net] = 0
+                stack.pop()
+                continue
+            master, pins = netlist.cells[driver[0]]
+            inputs = {p: n for p, n in pins.items() if n is not None and not Netlist.is_output(master, p)}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = functions.get(master, {}).get(driver[1])
+            if function is None:
+                sys.exit(f"eco_cones: no Liberty function for {master}/{driver[1]}")
+            values[net] = eval(function, {}, {p: values[n] for p, n in inputs.items()}) & mask
+            stack.pop()
+    return values
+
+
+def support(netlist, net, memo):
+    """The registers, ports and macro outputs that a net's cone reads."""
+    if net in memo:
+        return memo[net]
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(current)
+        if driver is None:
+            memo[current] = frozenset()
+        elif driver[0] == "port":
+            memo[current] = frozenset([("port", current)])
+        elif netlist.kind(driver[0]) in ("register", "macro"):
+            master = netlist.cells[driver[0]][0]
+            name = netlist.key(driver[0]) if netlist.kind(driver[0]) == "register" and "dlclkp" not in master else driver[0]
+            memo[current] = frozenset([(name, driver[1])])
+        elif netlist.kind(driver[0]) == "constant":
+            memo[current] = frozenset()
+        else:
+            master, pins = netlist.cells[driver[0]]
+            inputs = [n for p, n in pins.items() if n is not None and not Netlist.is_output(master, p)]
+            missing = [n for n in inputs if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = frozenset().union(*(memo[n] for n in inputs))
+        stack.pop()
+    return memo[net]
+
+
+def cone_cells(netlist, net):
+    """Logic cells of a net's cone, down to registers, ports, macros and constants."""
+    cells = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None or driver[0] == "port" or netlist.kind(driver[0]) != "logic":
+            continue
+        cells.add(driver[0])
+        master, pins = netlist.cells[driver[0]]
+        stack += [n for p, n in pins.items() if n is not None and not Netlist.is_output(master, p)]
+    return cells
+
+
+def write_pairs(netlist, tag, path, pairs, ports):
+    """A module whose outputs are the given nets, each named by its pair, over the shared boundary."""
+    def word(name):
+        return "\\" + name + " "
+
+    def ref(net):
+        return word(f"{tag}.{net}")
+
+    cells = set()
+    for index, net in pairs:
+        cells |= cone_cells(netlist, net)
+    body = []
+    nets = set()
+    for instance in sorted(cells):
+        master, pins = netlist.cells[instance]
+        body.append(f"  {master} {word(tag + '_' + instance)} (" +
+                    ", ".join(f".{p}({ref(n) if n else ''})" for p, n in pins.items()) + ");")
+        nets.update(n for n in pins.values() if n)
+    boundary = {}
+    for net in nets | {net for _, net in pairs}:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            continue
+        if driver[0] == "port":
+            boundary[net] = "port|" + net
+        elif netlist.kind(driver[0]) in ("register", "macro"):
+            master = netlist.cells[driver[0]][0]
+            kind = "register" if netlist.kind(driver[0]) == "register" and "dlclkp" not in master else "macro"
+            name = netlist.key(driver[0]) if kind == "register" else driver[0]
+            boundary[net] = f"{kind}|{name}|{driver[1]}"
+        elif netlist.kind(driver[0]) == "constant":
+            boundary[net] = "1'b1" if driver[1] == "HI" else "1'b0"
+    for net, source in boundary.items():
+        body.append(f"  assign {ref(net)} = {source if source.startswith(chr(49)) else word(source)};")
+        if not source.startswith("1"):
+            ports.add(source)
+    outputs = []
+    for index, net in pairs:
+        outputs.append(f"pair|{index}")
+        body.append(f"  assign {word(f'pair|{index}')} = {ref(net)};")
+    return body, nets | {net for _, net in pairs}, outputs
+
+
+def verify_twins(old, new, candidates, work, liberty):
+    """Proves each candidate pair (new net, old net) equal, and returns the proved ones."""
+    if not candidates:
+        return {}
+    ports = set()
+    gold_body, gold_nets, outputs = write_pairs(old, "gold", None, [(i, o) for i, (n, o) in enumerate(candidates)], ports)
+    gate_body, gate_nets, _ = write_pairs(new, "gate", None, [(i, n) for i, (n, o) in enumerate(candidates)], ports)
+
+    def word(name):
+        return "\\" + name + " "
+
+    for tag, body, nets in (("gold", gold_body, gold_nets), ("gate", gate_body, gate_nets)):
+        lines = [f"module twins({', '.join(word(p) for p in sorted(ports) + outputs)});"]
+        lines += [f"  input {word(p)};" for p in sorted(ports)]
+        lines += [f"  output {word(p)};" for p in outputs]
+        lines += [f"  wire {word(tag + '.' + n)};" for n in sorted(nets)]
+        lines += body + ["endmodule"]
+        with open(f"{work}/twins_{tag}.v", "w") as out:
+            out.write("\n".join(lines) + "\n")
+    with open(f"{work}/twins.ys", "w") as script:
+        script.write(f"read_liberty -ignore_miss_func {liberty}\n"
+                     f"read_verilog {work}/twins_gold.v\nrename twins gold\n"
+                     f"read_verilog {work}/twins_gate.v\nrename twins gate\n"
+                     "hierarchy -check\nflatten gold gate\nopt_clean gold gate\n"
+                     "equiv_make gold gate equiv\nhierarchy -top equiv\n"
+                     "equiv_simple\nequiv_status\n")
+    result = subprocess.run(["yosys", "-q", "-l", f"{work}/twins.log", f"{work}/twins.ys"],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    log = open(f"{work}/twins.log").read() if os.path.exists(f"{work}/twins.log") else ""
+    if result.returncode != 0 or "Executing EQUIV_STATUS" not in log:
+        sys.exit(f"eco_cones: the proof of twin nets did not finish, see {work}/twins.log")
+    unproven = {int(m.group(1)) for m in re.finditer(r"Unproven \$equiv \S+: \\pair\|(\d+)_gold", log)}
+    proved = {}
+    for index, (net, old_net) in enumerate(candidates):
+        if index not in unproven:
+            proved.setdefault(net, old_net)
+    return proved
+
+
 def anchor_registers(netlist, register):
     """Registers that the register's next-state logic reads, and that read it."""
     found = set()
@@ -370,13 +568,32 @@ def main():
     new_registers = sorted(new_keys[k] for k in set(new_keys) - set(old_keys))
 
     # NETS OF THE NEW CONES
-    # Each net is taken from the old netlist where a net of the same hash
-    # exists there, else built from its driver in the new netlist.
+    # Each net is taken from the old netlist where a net of the same function
+    # exists there, else built from its driver in the new netlist. Candidates
+    # come from random simulation of both netlists over the shared registers,
+    # ports and macros, and each is then proved. A net of the same structure
+    # needs no proof.
     old_by_hash = {}
     for net, driver in old.driver.items():
         if driver[0] == "port":
             continue
         old_by_hash.setdefault(old_cones.net_hash(net), (net, driver))
+    width = 1024
+    mask = (1 << width) - 1
+    seeds = {}
+
+    def boundary(key):
+        if key not in seeds:
+            seeds[key] = int.from_bytes(hashlib.sha256(repr(key).encode()).digest() * (width // 256), "big") & mask
+        return seeds[key]
+
+    functions = cell_functions(args.liberty)
+    old_values = simulate(old, functions, boundary, mask)
+    new_values = simulate(new, functions, boundary, mask)
+    old_by_value = {}
+    for net, driver in old.driver.items():
+        if driver[0] != "port" and old.kind(driver[0]) == "logic":
+            old_by_value.setdefault(old_values[net], []).append(net)
     nets = {}
     cells = {}
     pending = [net for _, _, net in targets]
@@ -410,6 +627,22 @@ def main():
         nets[net] = ("logic", instance, pin, reuse)
         cells[instance] = (master, pins)
         pending += [n for p, n in pins.items() if n is not None and not Netlist.is_output(master, p)]
+    # Nets that are 1 in few random words (wide decodes) look alike, so a twin
+    # must also read exactly the same registers, ports and macro outputs.
+    old_support = {}
+    new_support = {}
+    candidates = []
+    for net, source in sorted(nets.items()):
+        if source[0] != "logic" or source[3] is not None:
+            continue
+        reads = support(new, net, new_support)
+        matches = [o for o in old_by_value.get(new_values[net], []) if support(old, o, old_support) == reads]
+        candidates += [(net, o) for o in matches[:4]]
+    proved = verify_twins(old, new, candidates, args.work, args.liberty)
+    for net, old_net in proved.items():
+        _, instance, pin, _ = nets[net]
+        nets[net] = ("logic", instance, pin, (old_net, old.driver[old_net]))
+    print(f"eco_cones: {len(candidates)} simulated twins of nets of the new cones, {len(proved)} nets proved")
 
     # REGISTERS ADDED
     added = []

@@ -495,6 +495,61 @@ dict for {chain members} $chains {
 close $chain_file
 step "scan"
 
+# TIMING REPAIR
+# The copied cones arrive unsized, and new loads on a register's output slow
+# its old paths (tx_enable of channel 3 took channel 10's next_stream to
+# -0.10 ns in the first trial). Nets with new pins are estimated from
+# placement, and every other net keeps its extraction. Every cell of release
+# 1.0 is held, so repair can only size the new cells and add buffers.
+est::set_parasitics_src placement
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] >= 0 || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+repair_design -slew_margin 5 -cap_margin 5
+figures "cone copy, placement estimates"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+repair_timing -setup -setup_margin 0.1 -sequence sizeup,swap,buffer
+repair_timing -hold -hold_margin 0.03
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+figures "repair, placement estimates"
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step "timing repair"
+
+# PORT CLOCK WIRES
+# Every incremental route so far has left rx_clk's port unconnected, on a net
+# that no ECO touched. Its wire is printed before and after the route.
+proc port_wire {name} {
+  global block
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    puts "ECO: $name has no wire"
+  } else {
+    puts "ECO: $name wire [$wire length] dbu in [$wire count] shapes"
+  }
+}
+foreach name {rx_clk ring_clk} { port_wire $name }
+
 # ROUTING
 # A net is routed again when its pins changed or a cell on it was placed.
 set cells_after [cell_state $block]
@@ -536,6 +591,7 @@ step "global routing"
 
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+foreach name {rx_clk ring_clk} { port_wire $name }
 step "detailed routing"
 
 set antenna_round 0

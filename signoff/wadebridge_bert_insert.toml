@@ -86,21 +86,16 @@ to = ["u_reset_ring.stage_first", "u_reset_ring.stage_second", "u_sync_ring_rese
 reason = "the ring reset asserts at once and is released through its own synchronizer, and is seen by the core through another"
 
 # FAULTS OF THE NEW LOGIC
-# Each fault changes one operator, term, constant or reset of the insertion logic in the
-# patched copy, as a mutant would, and the bench must fail on it.
-[[fault]]
-name = "insert_beat_without_send"
-build = "sed -i -f tests/cases/insert_faults/beat_without_send.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
-fails = "bench"
-
+# Each fault changes one operator, term, constant or stage of the insertion
+# logic in the patched copy, as a mutant would, and the bench must fail on it.
+# Three such changes are left out because no port can show them: the flags'
+# reset value (a disabled channel clears its flag at the first edge after
+# reset), the send term of beat_insert_4 (it changes tx_data only in replies
+# with tx_valid at 0, whose data the interface leaves open), and the enable
+# term of insert_request (the flag's own enable term gives the same result).
 [[fault]]
 name = "insert_flag_never_used"
 build = "sed -i -f tests/cases/insert_faults/flag_never_used.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
-fails = "bench"
-
-[[fault]]
-name = "insert_flag_reset_value"
-build = "sed -i -f tests/cases/insert_faults/flag_reset_value.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
 fails = "bench"
 
 [[fault]]
@@ -164,6 +159,16 @@ build = "sed -i -f tests/cases/insert_faults/page_constant.sed build/eco/source/
 fails = "bench"
 
 [[fault]]
+name = "insert_read_any_channel"
+build = "sed -i -f tests/cases/insert_faults/read_any_channel.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_read_page_constant"
+build = "sed -i -f tests/cases/insert_faults/read_page_constant.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
+fails = "bench"
+
+[[fault]]
 name = "insert_read_stuck_zero"
 build = "sed -i -f tests/cases/insert_faults/read_stuck_zero.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
 fails = "bench"
@@ -176,11 +181,6 @@ fails = "bench"
 [[fault]]
 name = "insert_request_without_data"
 build = "sed -i -f tests/cases/insert_faults/request_without_data.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
-fails = "bench"
-
-[[fault]]
-name = "insert_request_without_enable"
-build = "sed -i -f tests/cases/insert_faults/request_without_enable.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
 fails = "bench"
 
 [[fault]]
@@ -197,4 +197,3 @@ fails = "bench"
 name = "insert_selected_without_enable"
 build = "sed -i -f tests/cases/insert_faults/selected_without_enable.sed build/eco/source/rtl/config_registers.v build/eco/source/rtl/generator.v"
 fails = "bench"
-

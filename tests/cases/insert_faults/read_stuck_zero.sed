@@ -1,1 +1,1 @@
-s/channel_value = {31.d0, insert_pending\[i\]};/channel_value = 32'd0;/
+s/wire insert_read = (address_page == 4.h4) \&\& insert_value;/wire insert_read = 1'b0;/

@@ -1,1 +1,0 @@
-s/command_write_data\[0\] \&\& tx_enable;/command_write_data[0];/

@@ -203,8 +203,7 @@ The inversion is applied to the transmitted beat only.
 The stream's PRBS31 sequence runs on as if nothing had been inverted, so the bits after the inverted one, the rest of the frame and the stream's later frames are unchanged.
 In loopback, a frame that the receiver checks from its stored state therefore gets exactly one bit error, which adds one to the stream's ``BIT_ERRORS``, and the frames after it get none.
 
-A write of ``TX_INSERT`` takes effect at rising edge *w* of ``core_clk``, the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes its update (counting the first ``core_clk`` edge later than that one; where the two edges coincide, the synchronizer may take one edge more).
-It is in effect once its done status can be captured.
+A write of ``TX_INSERT`` or ``TX_CONTROL`` takes effect at rising edge *w* of ``core_clk``, as every channel register write does (see Register ring).
 A write that takes effect at edge *w* is used by the first valid reply on the channel whose request was sampled at edge *w* - 3 or later.
 Each insertion is used by at most one beat, and by exactly one unless a case below drops it.
 A host that needs an exact count writes ``TX_INSERT`` again only after bit 0 reads 0.
@@ -451,6 +450,7 @@ An update is refused, with error = 1 and done = 1, while the core is in reset or
 The result of a command stays in the status word until the next accepted command.
 
 A write completes before its done status can be captured, so the next command sees its effect.
+A write of ``THRESHOLD`` or of a channel register (``RX_CONTROL``, ``TX_CONTROL``, ``TX_LENGTH``, ``TX_INSERT``) takes effect at the seventh rising edge of ``core_clk`` after the ``ring_clk`` edge that takes its update, counting the first ``core_clk`` edge later than that one (where the two edges coincide, the synchronizer may take one edge more).
 A counter read waits for a cycle in which the receive datapath leaves the counter memory's read port free.
 The receive bus guarantees such a cycle within 1,024 cycles.
 

@@ -1,6 +1,6 @@
 diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
---- a/tb/bert_tb_pkg.sv	2026-12-21 19:53:51.415726996 +0000
-+++ b/tb/bert_tb_pkg.sv	2026-12-21 20:25:38.504673986 +0000
+--- a/tb/bert_tb_pkg.sv
++++ b/tb/bert_tb_pkg.sv
 @@ -37,6 +37,12 @@
      logic [255:0] data;
    } beat_t;
@@ -26,7 +26,7 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
          stored_state[stream] = state[chan];
          stored_valid[stream] = 1;
        end
-@@ -408,11 +417,28 @@
+@@ -408,11 +417,33 @@
      int maximum;
    } tx_config_t;
  
@@ -52,10 +52,15 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
 +    int flight_chan;
 +    longint flight_edge;
 +
++    // A disabling TX_CONTROL write drops its channel's pending insertion at its edge, known the same way.
++    bit drop_flight;
++    int drop_chan;
++    longint drop_edge;
++
      tx_config_t config_now[32];
      tx_config_t config_old[32];
      bit length_either[32];
-@@ -454,16 +480,60 @@
+@@ -454,16 +485,81 @@
          invalid_after_enable[c] = 0;
          next_up[c] = 0;
          open[c] = 0;
@@ -64,6 +69,8 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
 +      foreach (inserted_of[s]) inserted_of[s] = 0;
 +      insert_log.delete();
 +      flight = 0;
++      drop_flight = 0;
++      drop_edge = -1;
 +    endfunction
 +
 +    // ERROR INSERTION
@@ -75,6 +82,21 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
 +
 +    function void insert_updated(longint write_edge);
 +      if (flight && flight_edge < 0) flight_edge = write_edge;
++      if (drop_flight && drop_edge < 0) drop_edge = write_edge;
++    endfunction
++
++    function void disable_posted(int chan);
++      drop_flight = 1;
++      drop_chan = chan;
++      drop_edge = -1;
++    endfunction
++
++    function string disable_settled(int chan);
++      insert_pending[chan] = 0;
++      if (!drop_flight || chan != drop_chan) return "";
++      drop_flight = 0;
++      if (drop_edge < 0) return "TX_CONTROL write completed before its update was seen";
++      return "";
 +    endfunction
 +
 +    // Called once every beat requested up to the done capture has been checked. A write that no later beat on
@@ -93,6 +115,10 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
 +      if (flight && chan == flight_chan && flight_edge >= 0 && flight_edge <= request_edge + 3) begin
 +        insert_pending[chan] = 1;
 +        flight = 0;
++      end
++      if (drop_flight && chan == drop_chan && drop_edge >= 0 && drop_edge <= request_edge + 3) begin
++        insert_pending[chan] = 0;
++        drop_flight = 0;
 +      end
 +      seen = inverted ? "carries an inverted bit" : "lacks an inverted bit";
 +      if (inverted != insert_pending[chan])
@@ -117,7 +143,7 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
        string problem;
  
        if (!requested || chan >= channels) begin
-@@ -524,17 +594,32 @@
+@@ -524,17 +620,32 @@
        if (b.eof != (sent_of[chan] + size == length_of[chan]))
          return $sformatf("channel %0d tx_eof=%0d at byte %0d of %0d", chan, b.eof, sent_of[chan] + size,
                           length_of[chan]);
@@ -158,8 +184,8 @@ diff -ruN a/tb/bert_tb_pkg.sv b/tb/bert_tb_pkg.sv
        state[stream] = running;
        sent_of[chan] += size;
 diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
---- a/tb/wadebridge_bert_tb.sv	2026-12-21 19:53:51.416256819 +0000
-+++ b/tb/wadebridge_bert_tb.sv	2026-12-21 20:25:42.167214303 +0000
+--- a/tb/wadebridge_bert_tb.sv
++++ b/tb/wadebridge_bert_tb.sv
 @@ -18,11 +18,13 @@
    localparam logic [11:0] ADDR_RX_CONTROL = 12'h100;
    localparam logic [11:0] ADDR_TX_CONTROL = 12'h200;
@@ -175,7 +201,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
  
    // PORTS
    logic core_clk = 0;
-@@ -189,8 +191,21 @@
+@@ -189,8 +191,24 @@
      bit requested;
      bit live;
      int chan;
@@ -187,30 +213,34 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
 +  always @(posedge core_clk) edge_number <= edge_number + 1;
 +
 +  // A burst requests one channel in every cycle from a core edge placed against the update of the next command
-+  // scan, so that a TX_INSERT write can be met at any offset from its use.
++  // scan, so that a TX_INSERT write can be met at any offset from its use. With burst_on_disable set, the edge
++  // is placed against the edge where a disabling TX_CONTROL write takes effect instead.
 +  bit burst_armed = 0;
++  bit burst_on_disable = 0;
 +  int burst_chan = 0;
 +  int burst_offset = 0;
++  int burst_left = -1;                 // requests still to make, -1 until disarmed
 +  longint burst_start = -1;
 +  longint burst_first = -1;
 +
    request_t requests[16];
    longint tx_slot = 0;
    bit tx_checking = 0;
-@@ -223,6 +238,12 @@
+@@ -223,6 +241,13 @@
    function automatic void make_request(output bit requested, output int chan);
      requested = 0;
      chan = $urandom_range(31);
-+    if (burst_armed && burst_start >= 0 && edge_number + 1 >= burst_start) begin
++    if (burst_armed && burst_start >= 0 && edge_number + 1 >= burst_start && burst_left != 0) begin
 +      requested = 1;
 +      chan = burst_chan;
 +      if (burst_first < 0) burst_first = edge_number + 1;
++      if (burst_left > 0) burst_left--;
 +      return;
 +    end
      if (probe_chan >= 0) begin
        requested = 1;
        chan = probe_chan;
-@@ -327,7 +348,7 @@
+@@ -327,7 +352,7 @@
          offset = (due.chan < 32 && tx_model.open[due.chan]) ? tx_model.sent_of[due.chan] : 0;
          checks++;
          if (tx_valid === 1'bx) fail("tx_valid is unknown");
@@ -219,7 +249,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
          if (problem != "") fail(problem);
          if (tx_valid === 1'b1) begin
            tx_valid_beats++;
-@@ -345,7 +366,7 @@
+@@ -345,7 +370,7 @@
      end
  
      make_request(requested, chan);
@@ -228,7 +258,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
      tx_req = requested;
      tx_req_chan = chan[4:0];
      tx_slot++;
-@@ -389,6 +410,23 @@
+@@ -389,6 +414,26 @@
    int ring_polls_last = 0;
    realtime ring_wait_longest = 0;
  
@@ -241,9 +271,12 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
 +  always @(posedge ring_clk) begin : ring_edges
 +    if (ring_shift) shift_run++;
 +    else shift_run = 0;
-+    if (burst_armed && burst_start < 0 && shift_run == BURST_SHIFT) burst_start = edge_number + burst_offset;
++    if (burst_armed && !burst_on_disable && burst_start < 0 && shift_run == BURST_SHIFT)
++      burst_start = edge_number + burst_offset;
 +    if (ring_update) begin
 +      ring_update_edge = edge_number;
++      if (burst_armed && burst_on_disable && burst_start < 0 && tx_model.drop_flight)
++        burst_start = edge_number + WRITE_EDGE + burst_offset;
 +      tx_model.insert_updated(edge_number + WRITE_EDGE);
 +    end
 +    if (ring_capture) ring_capture_edge = edge_number;
@@ -252,7 +285,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
    task automatic ring_scan_body(input logic [47:0] word_in, input bit capture, input bit update,
                             output logic [47:0] word_out);
      @(negedge ring_clk);
-@@ -455,7 +493,10 @@
+@@ -455,7 +500,10 @@
        @(negedge ring_clk);
        ring_capture = 0;
        ring_polls_last++;
@@ -264,15 +297,29 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
        if (ring_polls_last > POLL_LIMIT) begin
          fail($sformatf("command %0d at %03h never completed", code, address));
          break;
-@@ -676,6 +717,7 @@
+@@ -653,6 +701,7 @@
+   task automatic set_tx(int chan, bit enable, bit random, int first, int last, int minimum, int maximum);
+     tx_config_t previous;
+     tx_config_t next;
++    string problem;
+     previous = tx_model.config_now[chan];
+     next = '{enable, random, first, last, minimum, maximum};
+     if (chan < channels) begin
+@@ -674,8 +723,13 @@
+       if (!enable) tx_model.config_now[chan].enable = previous.enable;
+     end
      write_register(ADDR_TX_LENGTH + chan, {2'b0, maximum[13:0], 2'b0, minimum[13:0]});
++    if (chan < channels && !enable && previous.enable) tx_model.disable_posted(chan);
      write_register(ADDR_TX_CONTROL + chan, {8'b0, last[7:0], first[7:0], 6'b0, random, enable});
      if (chan < channels) begin
-+      if (!enable) tx_model.insert_pending[chan] = 0;
++      if (!enable) begin
++        problem = tx_model.disable_settled(chan);
++        if (problem != "") fail(problem);
++      end
        tx_model.config_now[chan].enable = enable;
        tx_model.enabling[chan] = 0;
        tx_model.disabling[chan] = 0;
-@@ -1256,6 +1298,7 @@
+@@ -1256,6 +1310,7 @@
    task automatic test_errors();
      expect_register(ADDR_THRESHOLD, THRESHOLD_RESET);
      replay_scenario("errors");
@@ -280,7 +327,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
  
      set_threshold(THRESHOLD_RESET);
      for (int c = 0; c < 12; c++) set_rx(c, c < 8);
-@@ -1493,7 +1536,7 @@
+@@ -1493,7 +1548,7 @@
      expect_register(ADDR_ID, ID_VALUE);
      write_register(ADDR_STATUS, 32'hFFFF_FFFF, 0);
      expect_register(ADDR_STATUS, 1);
@@ -289,7 +336,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
      foreach (unlisted[n]) begin
        write_register(unlisted[n], 32'hFFFF_FFFF);
        expect_register(unlisted[n], 0);
-@@ -1539,7 +1582,7 @@
+@@ -1539,7 +1594,7 @@
        write_register(ADDR_TX_LENGTH + c, TX_LENGTH_RESET);
      end
  
@@ -298,7 +345,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
      foreach (per_channel[n]) begin
        write_register(per_channel[n] + channels, 32'h0000_0001);
        expect_register(per_channel[n] + channels, 0);
-@@ -2157,6 +2200,384 @@
+@@ -2157,6 +2212,488 @@
      check_events();
    endtask
  
@@ -455,6 +502,107 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
 +    expect_inserts('{0});
 +  endtask
 +
++  function automatic int beats_left(int chan);
++    return (tx_model.length_of[chan] - tx_model.sent_of[chan] + BEAT_BYTES - 1) / BEAT_BYTES;
++  endfunction
++
++  // Opens a frame of the given length with one request and leaves it paused. The first frame after a change of
++  // TX_LENGTH may still have the old length, so that one is run out first.
++  task automatic open_frame(int chan, int length);
++    request_round('{chan});
++    if (tx_model.open[chan] && tx_model.length_of[chan] != length) begin
++      request_beats(chan, beats_left(chan));
++      request_round('{chan});
++    end
++    checks++;
++    if (!tx_model.open[chan] || tx_model.length_of[chan] != length)
++      fail($sformatf("channel %0d did not open a frame of %0d bytes", chan, length));
++  endtask
++
++  // The disable at the edge of use. With an insertion pending on a paused frame, the disabling TX_CONTROL write
++  // takes effect at edge w, and requests resume in every cycle from an offset around w. The first beat carries
++  // the insertion when its request was sampled at w - 4 or earlier, and no beat carries it from w - 3 on.
++  task automatic disable_sweep(int chan, int stream);
++    bit seen[int];
++    for (int offset = -6; offset <= 0; offset++) begin
++      int remaining;
++      int mark;
++      int carried;
++      int position;
++      bit wanted;
++      string outcome;
++      longint beats_before;
++      longint disable_edge;
++
++      // long frame open and paused, insertion pending
++      set_tx(chan, 1, 0, stream, stream, 9216, 9216);
++      wait_core(100);
++      open_frame(chan, 9216);
++      write_insert(chan, 1);
++      expect_inserts('{chan});
++
++      // disable under a burst that runs eight requests past the end beat
++      remaining = beats_left(chan);
++      beats_before = tx_beats_of[chan];
++      mark = tx_model.insert_log.size();
++      burst_chan = chan;
++      burst_offset = offset;
++      burst_left = remaining + 8;
++      burst_start = -1;
++      burst_first = -1;
++      burst_on_disable = 1;
++      burst_armed = 1;
++      set_tx(chan, 0, 0, stream, stream, 9216, 9216);
++      disable_edge = tx_model.drop_edge;
++      if (burst_start >= 0) while (burst_left != 0) @(negedge core_clk);
++      wait_core(REPLY_SLOTS + 2);
++      burst_armed = 0;
++      burst_on_disable = 0;
++      burst_left = -1;
++      checks++;
++      if (burst_first < 0) begin
++        fail($sformatf("no burst against the disable of channel %0d", chan));
++        continue;
++      end
++
++      // placement
++      position = int'(burst_first - disable_edge);
++      seen[position] = 1;
++      checks++;
++      if (disable_edge < 0 || disable_edge > ring_done_edge)
++        fail($sformatf("disable of channel %0d takes effect at edge %0d, after its done capture at edge %0d", chan,
++                       disable_edge, ring_done_edge));
++      // The update can come after the falling core edge that would request w - 6, and that request then goes out
++      // one edge later.
++      checks++;
++      if (position < offset || position > offset + 1)
++        fail($sformatf("burst for w %0d starts at w %0d", offset, position));
++
++      // outcome
++      wanted = position <= -4;
++      carried = 0;
++      for (int n = mark; n < tx_model.insert_log.size(); n++) begin
++        if (tx_model.insert_log[n].chan != chan) continue;
++        carried++;
++        checks++;
++        if (tx_model.insert_log[n].request_edge != burst_first || tx_model.insert_log[n].kind != BEAT_MIDDLE)
++          fail($sformatf("inverted bit on the beat requested at edge %0d, the burst starts at edge %0d",
++                         tx_model.insert_log[n].request_edge, burst_first));
++      end
++      expect_equal($sformatf("inverted bits with requests from w %0d", position), carried, wanted);
++      expect_equal($sformatf("beats after the disable of channel %0d", chan), tx_beats_of[chan] - beats_before,
++                   remaining);
++      checks++;
++      if (tx_model.open[chan]) fail($sformatf("channel %0d frame still open after its burst", chan));
++      expect_register(ADDR_TX_INSERT + 12'(chan), 0);
++      outcome = (carried != 0) ? "inverted bit on the first beat" : "no inverted bit";
++      $display("bench: disable sweep, requests from w %0d (edge %0d, disable at edge %0d): %s", position, burst_first,
++               disable_edge, outcome);
++    end
++    checks++;
++    if (!seen.exists(-4) || !seen.exists(-3)) fail("disable sweep missed a burst from w - 4 or from w - 3");
++  endtask
++
 +  task automatic test_insert();
 +    int list[$];
 +    int above[$];
@@ -545,6 +693,9 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
 +    expect_inserts('{6});
 +    request_round('{6, 6});
 +    request_once(6);
++
++    // disable at the edge of use
++    disable_sweep(6, 22);
 +
 +    // TX_CONTROL write that keeps the channel enabled
 +    mark = tx_model.insert_log.size();
@@ -683,7 +834,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
    // MAIN
    // Each test runs in its own process, which keeps every generated coroutine small enough to compile quickly.
    bit test_go = 0;
-@@ -2173,6 +2594,7 @@
+@@ -2173,6 +2710,7 @@
    initial begin wait (test_go); if (test_name == "idle") begin test_known = 1; test_idle(); test_done = 1; end end
    initial begin wait (test_go); if (test_name == "rotation") begin test_known = 1; test_rotation(); test_done = 1; end end
    initial begin wait (test_go); if (test_name == "relock") begin test_known = 1; test_relock(); test_done = 1; end end
@@ -691,7 +842,7 @@ diff -ruN a/tb/wadebridge_bert_tb.sv b/tb/wadebridge_bert_tb.sv
  
    initial begin
      wait (test_go);
-@@ -2205,7 +2627,7 @@
+@@ -2205,7 +2743,7 @@
  
      check_models();
  

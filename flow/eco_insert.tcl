@@ -424,15 +424,65 @@ foreach cell $new_cells {
 }
 step "placement"
 
-# CLOCKS
-# Each added flop hangs on the leaf of its own region's tree that has a sink
-# nearest to it. The candidates are the leaves of the registers that share its
-# clock in the synthesized netlist.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
+
+# TAPS
+# A net that the new cones take from release 1.0 often drives a tree of
+# buffers (the core reset, repair buffers), and its root can be far from the
+# new loads. Each new cell's input is moved to the net of that buffer tree
+# whose driver lies nearest to it. In the first trials, 12 new flops on the
+# reset tree's root took its slew to 1.9 ns after routing.
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+set taps 0
+foreach cell $new_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [lsearch -exact $new_cells $driver] >= 0} continue
+    set tree [buffer_tree $net]
+    if {[llength $tree] < 2} continue
+    set best {}
+    foreach candidate $tree {
+      set gap [distance $cell [net_driver $candidate]]
+      if {$best eq {} || $gap < [lindex $best 0]} { set best [list $gap $candidate] }
+    }
+    if {[lindex $best 1] ne $net} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      incr taps
+    }
+  }
+}
+puts "ECO: $taps new inputs moved to a nearer buffer of their net's tree"
+step "taps"
+
+# CLOCKS
+# Each added flop hangs on the leaf of its own region's tree that has a sink
+# nearest to it. The candidates are the leaves of the registers that share its
+# clock in the synthesized netlist.
 foreach entry $eco_added flop $added_flops {
   lassign $entry name master pins clock siblings anchors
   set best {}
@@ -502,13 +552,60 @@ step "scan"
 # placement, and every other net keeps its extraction. Every cell of release
 # 1.0 is held, so repair can only size the new cells and add buffers.
 est::set_parasitics_src placement
+
+# An old net that gained new loads gets one buffer in front of them, placed
+# among them, so that the old loads keep their timing and repair never has to
+# split a net whose other loads are held (RSZ-3006).
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [lsearch -exact $new_cells $driver] >= 0} continue
+  set new_loads {}
+  set old_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+      if {[[$iterm getMTerm] getName] ni {SCD SCE}} { lappend new_loads $iterm }
+    } else {
+      incr old_loads
+    }
+  }
+  if {[llength $new_loads] == 0 || $old_loads == 0} continue
+  set xs {}
+  set ys {}
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+  set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+  set pins {}
+  foreach iterm $new_loads {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { utl::error FLW 98 "No pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in the timing graph." }
+    lappend pins $pin
+  }
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
+    -buffer_name ${prefix}isolation -load_pins $pins -location [list $x $y]]]
+  lappend new_cells $buffer
+  incr isolated
+}
+puts "ECO: $isolated old nets give their new loads a buffer of their own"
+
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] >= 0 || [$inst isDoNotTouch]} continue
   $inst setDoNotTouch 1
   lappend held $inst
 }
-repair_design -slew_margin 5 -cap_margin 5
+# Routed, the new nets came out longer than their estimates (a reused decode
+# net went from within its limits to 2.05 ns of slew after routing and an
+# antenna diode), so slew and load are repaired 20% inside their limits.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  puts "ECO: repair_design stopped: $message"
+}
 figures "cone copy, placement estimates"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3

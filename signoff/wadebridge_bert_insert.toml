@@ -85,6 +85,19 @@ from = ["ring_rst_n"]
 to = ["u_reset_ring.stage_first", "u_reset_ring.stage_second", "u_sync_ring_reset.stage_first", "u_sync_ring_reset.stage_second"]
 reason = "the ring reset asserts at once and is released through its own synchronizer, and is seen by the core through another"
 
+# RELEASE 1.0
+# The ECO starts from release 1.0's final database, and keeps its ports, pins,
+# outline, placement and clock tree. The cells that the ECO removes are the
+# old next-state logic of tx_data[0], tx_data[64] and read_value[0] that the
+# new cones replace, and the clock tree gains the 14 new generator flops as
+# sinks on existing leaves.
+[frozen]
+start = "build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_41776_", "_41775_", "_58283_", "_58282_", "_58281_", "_58278_", "_58268_", "_58266_", "_58265_", "_58264_", "_58263_", "place10401", "_58267_", "_58277_", "_58276_", "_58168_", "_58269_", "place8631", "_58262_", "_58170_", "_58271_", "_58270_", "_58280_",
+  "u_generator.channel*insert_flag*", "u_generator.beat_insert_4*", "u_generator.out_insert_5*"]
+reason = "the functional ECO of release 1.1 removes the replaced next-state logic of three registers and adds 14 generator flops to existing clock leaves"
+
 # FAULTS OF THE NEW LOGIC
 # Each fault changes one operator, term, constant or stage of the insertion
 # logic in the patched copy, as a mutant would, and the bench must fail on it.

@@ -33,6 +33,11 @@ step() {
 step signoff signoff run signoff/wadebridge_bert.toml -j $threads --record --out $out/full &
 signoff_job=$!
 
+# Release 1.1's ECO needs only release 1.0's final database, so it is built
+# beside release 1.0's sign-off.
+step insert make --no-print-directory insert NUM_CORES=$threads &
+insert_job=$!
+
 # HAND-OFF VIEWS
 step views make --no-print-directory views NUM_CORES=2
 step views-case make --no-print-directory views-case
@@ -52,13 +57,13 @@ step idle-power make --no-print-directory idle-power
 step idle-power-case make --no-print-directory idle-power-case
 
 # RELEASE 1.1
-# The ECO of release 1.1 is built from release 1.0's final database, then
-# signed off with its own configuration, and every own check runs again on
+# The ECO of release 1.1, built from release 1.0's final database, is signed
+# off with its own configuration, and every own check runs again on
 # its database, chain list, patched sources and extraction. Both sign-off runs
 # record their figures, so the second waits for the first.
 insert=build/flow/results/sky130hd/wadebridge_bert/insert
 insert_vars="FINAL_ODB=$insert/6_final.odb SCAN_CHAINS=$insert/scan_chains.txt"
-step insert make --no-print-directory insert NUM_CORES=$threads
+wait $insert_job || failed+=("insert")
 step signoff-insert signoff run signoff/wadebridge_bert_insert.toml -j $threads --record --out $out/insert &
 signoff_insert_job=$!
 step views-insert make --no-print-directory views-only $insert_vars VIEWS_DIR=build/views_insert NUM_CORES=2

@@ -98,6 +98,36 @@ except = ["_41776_", "_41775_", "_58283_", "_58282_", "_58281_", "_58278_", "_58
   "u_generator.channel*insert_flag*", "u_generator.beat_insert_4*", "u_generator.out_insert_5*"]
 reason = "the functional ECO of release 1.1 removes the replaced next-state logic of three registers and adds 14 generator flops to existing clock leaves"
 
+# ECO TARGETS
+# Set from the trial of the ECO on release 1.0's database before the full
+# run: 211 cells of the new cones, 89 buffers in front of new loads on old
+# nets and a few repair buffers added, the 23 cells of the three replaced
+# cones removed, no cell of release 1.0 resized or moved, about 240 nets
+# routed again, and release 1.0's +0.087 ns of setup slack at ss kept.
+[[goal]]
+figure = "cells_added"
+max = 320
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 260
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.08
+
 # FAULTS OF THE NEW LOGIC
 # Each fault changes one operator, term, constant or stage of the insertion
 # logic in the patched copy, as a mutant would, and the bench must fail on it.

@@ -451,13 +451,11 @@ def write_pairs(netlist, tag, path, pairs, ports):
     return body, nets | {net for _, net in pairs}, outputs
 
 
-def verify_twins(old, new, candidates, work, liberty):
-    """Proves each candidate pair (new net, old net) equal, and returns the proved ones."""
-    if not candidates:
-        return {}
+def prove_pairs(old, new, pairs, work, liberty):
+    """Proves pairs (new net, old net), each net in one pair at most, and returns the unproven."""
     ports = set()
-    gold_body, gold_nets, outputs = write_pairs(old, "gold", None, [(i, o) for i, (n, o) in enumerate(candidates)], ports)
-    gate_body, gate_nets, _ = write_pairs(new, "gate", None, [(i, n) for i, (n, o) in enumerate(candidates)], ports)
+    gold_body, gold_nets, outputs = write_pairs(old, "gold", None, [(i, o) for i, (n, o) in enumerate(pairs)], ports)
+    gate_body, gate_nets, _ = write_pairs(new, "gate", None, [(i, n) for i, (n, o) in enumerate(pairs)], ports)
 
     def word(name):
         return "\\" + name + " "
@@ -482,12 +480,58 @@ def verify_twins(old, new, candidates, work, liberty):
     log = open(f"{work}/twins.log").read() if os.path.exists(f"{work}/twins.log") else ""
     if result.returncode != 0 or "Executing EQUIV_STATUS" not in log:
         sys.exit(f"eco_cones: the proof of twin nets did not finish, see {work}/twins.log")
-    unproven = {int(m.group(1)) for m in re.finditer(r"Unproven \$equiv \S+: \\pair\|(\d+)_gold", log)}
-    proved = {}
-    for index, (net, old_net) in enumerate(candidates):
-        if index not in unproven:
-            proved.setdefault(net, old_net)
-    return proved
+    return {int(m.group(1)) for m in re.finditer(r"Unproven \$equiv \S+: \\pair\|(\d+)_gold", log)}
+
+
+def verify_twins(old, new, candidates, work, liberty):
+    """Proves candidate twins and returns new net -> old net for the proved ones.
+
+    equiv_make feeds each pair's merged signal to the logic behind it, so a
+    pair's proof assumes the pairs in its cone. The pairs are therefore kept
+    one to one, every unproven pair is dropped or replaced by the net's next
+    candidate, and the proof is run again until every pair in it holds.
+    """
+    options = {}
+    for net, old_net in candidates:
+        options.setdefault(net, []).append(old_net)
+    choice = {net: 0 for net in options}
+    for _ in range(12):
+        pairs = []
+        used = set()
+        for net in sorted(choice):
+            while choice[net] < len(options[net]) and options[net][choice[net]] in used:
+                choice[net] += 1
+            if choice[net] < len(options[net]):
+                pairs.append((net, options[net][choice[net]]))
+                used.add(options[net][choice[net]])
+        if not pairs:
+            return {}
+        unproven = prove_pairs(old, new, pairs, work, liberty)
+        if not unproven:
+            return dict(pairs)
+        for index in unproven:
+            choice[pairs[index][0]] += 1
+    sys.exit("eco_cones: the twin proofs did not settle in 12 rounds")
+
+
+def write_matched(source, target, renames):
+    """The netlist with each renamed register instance under its new name."""
+    text = open(source).read()
+    done = 0
+
+    def rename(match):
+        nonlocal done
+        name = match.group(2)
+        if name in renames:
+            done += 1
+            return f"{match.group(1)}\\{renames[name]} {match.group(3)}"
+        return match.group(0)
+
+    text = re.sub(r"^(  sky130_fd_sc_hd__\S+ )\\?(\S+)( +\()", rename, text, flags=re.M)
+    if done != len(renames):
+        sys.exit(f"eco_cones: renamed {done} of {len(renames)} registers in {target}")
+    with open(target, "w") as out:
+        out.write(text)
 
 
 def anchor_registers(netlist, register):
@@ -534,6 +578,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--matched", required=True, help="the new netlist with release 1.0's register names")
     args = parser.parse_args()
 
     old = Netlist(args.old)
@@ -659,6 +704,20 @@ def main():
         anchors = sorted(a for a in anchor_registers(new, register)
                          if new.key(a) in old_keys and old.cells[old_keys[new.key(a)]][1].get("CLK") == clock)
         added.append((register, scan_master, pins, clock, siblings, [old_keys[new.key(a)] for a in anchors]))
+
+    # MATCHED SYNTHESIS
+    # Where two registers hold the same value, each synthesis keeps one and may
+    # keep the other one's name. The new netlist is written again with each
+    # register under the name that it has in the old netlist, so that the
+    # equivalence check pairs the final netlist's registers with it.
+    renames = {new_keys[k]: old_keys[k] for k in set(new_keys) & set(old_keys) if new_keys[k] != old_keys[k]}
+    taken = set(new.cells) - set(renames)
+    for name in sorted(set(renames.values()) & taken):
+        renames[name] = f"{name}_moved"
+        if renames[name] in new.cells:
+            sys.exit(f"eco_cones: no free name for {name}")
+    write_matched(args.new, args.matched, renames)
+    print(f"eco_cones: {len(renames)} registers of the new netlist take their old names in {args.matched}")
 
     with open(args.output, "w") as out:
         out.write("# Written by flow/eco_cones.py from the two synthesized netlists.\n")

@@ -45,7 +45,9 @@ $(INSERT_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/files.f flow/config.mk
 # LAYOUT ECO
 # flow/eco_cones.py finds the registers whose next-state cones differ between
 # release 1.0's synthesis and release 1.1's, and flow/eco_insert.tcl copies
-# those cones into release 1.0's final database. The flow's fill, report and
+# those cones into release 1.0's final database. It also writes release 1.1's
+# synthesis with each register under its release 1.0 name, which sign-off
+# compares the final netlist with. The flow's fill, report and
 # GDS steps then run on the result. Like the closure ECO, the stage runs again
 # only when the content of an input changes.
 INSERT_INPUTS = $(ECO_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yosys.v $(INSERT_RESULTS)/1_2_yosys.v \
@@ -64,14 +66,27 @@ $(INSERT_RESULTS)/5_route.odb: $(INSERT_RESULTS)/inputs.sha256
 	rm -f $(INSERT_RESULTS)/5_route.* $(INSERT_RESULTS)/6_*
 	python3 flow/eco_cones.py --old $(BASE_RESULTS)/1_2_yosys.v --new $(INSERT_RESULTS)/1_2_yosys.v \
 	  --liberty $(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib --work $(INSERT_RESULTS)/compare \
-	  --output $(INSERT_RESULTS)/eco_plan.tcl
+	  --matched $(INSERT_RESULTS)/1_2_yosys_matched.v --output $(INSERT_RESULTS)/eco_plan.tcl
 	ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_DIR=$(INSERT_RESULTS) ECO_PLAN=$(INSERT_RESULTS)/eco_plan.tcl \
 	  SCAN_CHAINS=$(BASE_RESULTS)/scan_chains.txt SRAM_LIB=$(ECO_SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_insert.tcl > $(INSERT_RESULTS)/eco.log 2>&1 \
 	  || { tail -n 20 $(INSERT_RESULTS)/eco.log; rm -f $@; exit 1; }
-	test -s $@ && test -s $(INSERT_RESULTS)/5_route.sdc && test -s $(INSERT_RESULTS)/scan_chains.txt
+	test -s $@ && test -s $(INSERT_RESULTS)/5_route.sdc && test -s $(INSERT_RESULTS)/scan_chains.txt \
+	  && test -s $(INSERT_RESULTS)/1_2_yosys_matched.v
 	touch $@
 
 $(INSERT_RESULTS)/6_final.gds: $(INSERT_RESULTS)/5_route.odb
 	$(INSERT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	test -s $(INSERT_RESULTS)/6_final.odb && test -s $@
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+INSERT_VIEWS = build/views_insert
+INSERT_VARS = FINAL_ODB=$(INSERT_RESULTS)/6_final.odb SCAN_CHAINS=$(INSERT_RESULTS)/scan_chains.txt
+
+.PHONY: views-insert views-insert-only
+
+views-insert: insert
+	$(MAKE) --no-print-directory views-insert-only
+
+views-insert-only:
+	$(MAKE) --no-print-directory views-only $(INSERT_VARS) VIEWS_DIR=$(INSERT_VIEWS)

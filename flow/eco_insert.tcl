@@ -434,14 +434,17 @@ proc distance {a b} {
 # A net that the new cones take from release 1.0 often drives a tree of
 # buffers (the core reset, repair buffers), and its root can be far from the
 # new loads. Each new cell's input is moved to the net of that buffer tree
-# whose driver lies nearest to it. In the first trials, 12 new flops on the
+# whose driver lies nearest to it. Only buffers of release 1.0 belong to a
+# tree: a new buffer of the cone once took its own output as its input. In the first trials, 12 new flops on the
 # reset tree's root took its slew to 1.9 ns after routing.
 proc buffer_tree {net} {
+  global new_cells
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
+      if {[lsearch -exact $new_cells $inst] >= 0} continue
       if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} { lappend nets $output }

@@ -66,7 +66,7 @@ insert_vars="FINAL_ODB=$insert/6_final.odb SCAN_CHAINS=$insert/scan_chains.txt"
 wait $insert_job || failed+=("insert")
 step signoff-insert signoff run signoff/wadebridge_bert_insert.toml -j $threads --record --out $out/insert &
 signoff_insert_job=$!
-step views-insert make --no-print-directory views-only $insert_vars VIEWS_DIR=build/views_insert NUM_CORES=2
+step views-insert make --no-print-directory views-insert-only NUM_CORES=2
 step views-case-insert make --no-print-directory views-case $insert_vars VIEWS_DIR=build/views_insert
 step floorplan-insert make --no-print-directory check-floorplan-final $insert_vars NUM_CORES=2
 step four-state-insert make --no-print-directory four-state FOUR_STATE_FILES=build/eco/source/files.f \

@@ -2,7 +2,7 @@ include = "signoff/wadebridge_bert.limits.toml"
 design = "eco/design.json"
 
 [files]
-synth = "build/flow/results/sky130hd/wadebridge_bert/insert/1_2_yosys.v"
+synth = "build/flow/results/sky130hd/wadebridge_bert/insert/1_2_yosys_matched.v"
 odb = "build/flow/results/sky130hd/wadebridge_bert/insert/6_final.odb"
 gds = "build/flow/results/sky130hd/wadebridge_bert/insert/6_final.gds"
 

@@ -1,0 +1,54 @@
+Release 1.1 ECO: transmit error insertion
+=========================================
+
+Release 1.1 adds ``TX_INSERT`` (``doc/interface.rst``, Error insertion) to release 1.0's signed-off layout as a functional ECO.
+The RTL change is ``eco/tx_insert_rtl.patch``, applied by ``make eco-source`` to a copy of release 1.0's RTL, and ``make insert`` synthesizes the copy with the flow's own synthesis, compares the two netlists, copies the changed cones into release 1.0's final database (``build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb``), routes incrementally and finishes the database as the variant ``insert``.
+
+How the ECO works
+-----------------
+
+- ``flow/eco_cones.py`` pairs the registers of the two syntheses by their output nets, since synthesis keeps one register of each equal pair under either name, and proves with Yosys (``equiv_simple`` with every register, macro and clock gate cut into inputs and outputs) which next-state functions changed.
+  Of 17,589 points, 17,560 were proved equal. The three that changed are ``tx_data[0]``, ``tx_data[64]`` and ``read_value[0]`` of the configuration registers, and 14 registers are new (12 insertion flags, ``beat_insert_4`` and ``out_insert_5``).
+- The cones of those 17 registers are taken from the new netlist. A net of the new cones is taken from the database instead wherever release 1.0 already has a net of the same function: candidates come from random simulation of both netlists (1,024 words over the shared registers, ports and macro outputs) with the same support, and each candidate is proved by Yosys before it is used.
+- The replaced cones' cells that nothing else reads are removed. New cells start at the centre of what they connect to, new flops at the centre of the registers of their own clock that their logic reads or feeds, and the legalizer puts them in free sites with every cell of release 1.0 locked.
+- A new input on a net of release 1.0 takes the nearest buffer of that net's buffer tree, and an old net with new loads gives them one buffer of their own. Repair then sizes only new cells and adds buffers, with every cell of release 1.0 held, on placement estimates for the changed nets and the extraction for the rest.
+- Each new flop hangs on the leaf of the generator's gated clock with the nearest sink, and joins the ``core_clk`` chain of the nearest chained flop, right after it. The chain list is written again.
+- Every edit is made before the incremental global route starts. Changed nets lose their wires and are routed by ``global_route -end_incremental`` and ``detailed_route``, with antenna rounds, and every extracted net is checked for an open as in ``flow/eco.tcl``.
+- ``flow/eco_cones.py`` also writes the new synthesis with each register under its release 1.0 name (81 registers), which sign-off compares the final netlist with (``files.synth``).
+
+Trials
+------
+
+Each trial ran ``flow/eco_insert.tcl`` on release 1.0's final database at 4 or 8 threads. The figures are the ECO's own, on its extraction with the kit's OpenRCX rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cells created, removed
+     - result
+     - cause and fix
+   * - 1
+     - 573, 139 (55 nets reused by structure)
+     - the incremental global route stopped with signal 11 in ``updateDirtyRoutes``
+     - nets and cells destroyed while the router ran incrementally. Every edit now comes before ``global_route -start_incremental``, and each changed net is marked by disconnecting and connecting one pin.
+   * - 2
+     - 573, 139
+     - routed, setup -0.53 ns (``read_value[0]``) and -0.10 ns (channel 10's ``next_stream``), 16 slew and 1 load miss
+     - the copied read multiplexer was a chain of 75 gates, and the new loads on ``tx_enable`` of channel 3 slowed its old paths. The insertion flags sat 350 um from their clock leaves. The page-4 read is now ORed beside the channel chain in the RTL, new flops start among their own registers, and a repair step follows placement.
+   * - 3
+     - 530, 140
+     - repair on estimates left -1.18 ns
+     - the new netlist's channel chain still had no twin of the same structure, so it was copied again and spread out. Twins are now found by function (simulation, support, proof): 234 nets proved.
+   * - 4
+     - 211, 23
+     - +0.09 ns on estimates after repair, -0.75 ns and 121 endpoints after routing, 20 slew and 2 load misses
+     - a reused decode net (``_46357_``) reached 2.05 ns of slew with a far new load and an antenna diode, and the 12 flags' resets hung on the reset tree's root (1.9 ns). New inputs now take the nearest buffer of their net's tree, old nets give new loads a buffer of their own, and slew and load are repaired 20% inside their limits.
+   * - 5
+     - 211, 23
+     - ``repair_design`` stopped with RSZ-3006 on ``u_generator.expanded[247]``
+     - it would split a net whose other loads are held. The stop is caught and reported, and the timing repair that follows runs as before.
+   * - 6
+     - 211 and 95 buffers, 23
+     - setup +0.09 ns, hold +0.05 ns, no slew or load miss after routing. ``frozen`` passed (306 added, 23 removed, none resized or moved, 234 nets routed again), and ``equiv`` failed
+     - a new ``clkbuf_1`` of the cone had been tapped to its own output, since the buffer tree included new buffers, which made 11 loops, and 561 registers could not be paired because each synthesis had kept other names of merged registers. Only release 1.0's buffers now form a tree, and the synthesis that sign-off compares is written with release 1.0's register names.

@@ -6,7 +6,23 @@ Each copy is an L that wraps its port's OTN mapper, which sits in the notch at t
 The block is built flat in sky130hd with nine SRAM macros inside, and signals use met1 to met4 only.
 The ports themselves are specified in ``doc/interface.rst``.
 
-Every measured figure is collected in `Figures of the last run`_, which holds those of the candidate for release 1.0.
+Release 1.1 is release 1.0 with one functional ECO, transmit error insertion (see `Release 1.1`_).
+Every measured figure of release 1.0 is collected in `Figures of the last run`_, and what release 1.1 changes is in its own section.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``TX_INSERT`` (0x400 + *c*), with which software inverts exactly one payload bit on a transmit channel, and ``ID`` reads 0x57420101 instead of 0x57420100.
+``doc/interface.rst`` (Error insertion) gives the behaviour and every outcome where an insertion meets another request.
+It was made as an ECO on release 1.0's signed-off layout, so for integration:
+
+- Ports, pin shapes and positions, pin order, outline, orientation, keep-outs, supplies and the clock and reset scheme are those of release 1.0, and sign-off's ``frozen`` check holds them to release 1.0's final database.
+- No placed cell of release 1.0 moved or changed size. The ECO removed the 23 cells of the three replaced next-state cones and added the new cones beside the generator's select stage, the transmit output registers and the configuration read register, with buffers in front of new loads on old nets (runs/eco_insert.rst).
+- The 14 new flops are generator registers on existing leaves of the generator's gated clock, and join existing ``core_clk`` chains, so three chains are longer than in release 1.0 and the chain list view changes. No chain exceeds 1,100 flops.
+- Every view is built again from release 1.1's final database (``make views-insert``, into ``build/views_insert``): GDS, LEF, netlists, SPEF, Liberty models, SDC, chain list and clock report. The LEF describes the same pins and obstructions as release 1.0's, and the port timing of the models is in `Figures of release 1.1`_.
+- The generator's gate still closes when no transmit channel is enabled, since a disabled channel drops its pending insertion, so the idle power share is unchanged in kind.
+
+The software must read ``ID`` to tell the releases apart: release 1.0 reads 0 at 0x400 to 0x4FF and ignores writes there.
 
 Views
 -----

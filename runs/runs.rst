@@ -270,3 +270,33 @@ Columns that a run did not reach are empty.
      - 0
      -
      - README, Release 1.0
+   * - rebuild of release 1.0 from a clean checkout, 8 threads, 97 minutes: the final database equals that of ``64130cf`` (same SHA-256)
+     - ``77a062d``
+     - GDS, ECO
+     - +0.087
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 45.9%
+     -
+   * - release 1.1 ECO trials 1 to 6 on release 1.0's final database, 4 and 8 threads
+     - ``85ec04f`` to ``b236141``
+     - ECO
+     - -0.75 to +0.09
+     -
+     - +0.05
+     - 0
+     - 0
+     -
+     - ``eco_insert.rst``
+   * - ``make ci`` on a clean clone with an empty ``HOME``, 8 threads beside ECO trials, 46 minutes, both releases' function checks
+     - ``b236141``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -

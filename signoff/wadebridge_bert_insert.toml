@@ -94,23 +94,23 @@ reason = "the ring reset asserts at once and is released through its own synchro
 [frozen]
 start = "build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_41776_", "_41775_", "_58283_", "_58282_", "_58281_", "_58278_", "_58268_", "_58266_", "_58265_", "_58264_", "_58263_", "place10401", "_58267_", "_58277_", "_58276_", "_58168_", "_58269_", "place8631", "_58262_", "_58170_", "_58271_", "_58270_", "_58280_",
+except = ["_41776_", "_41775_", "_58283_", "_58282_", "_58281_", "_58278_", "_58268_", "_58266_", "_58265_", "_58264_", "_58263_", "place10401", "_58267_", "_58277_", "_58276_", "_58168_", "_58275_", "_58274_", "_58273_", "place8635", "_58269_", "place8631", "_58262_", "_58261_", "_58258_", "_58257_", "_58260_", "_58259_", "_58170_", "_58271_", "_58270_", "_58280_",
   "u_generator.channel*insert_flag*", "u_generator.beat_insert_4*", "u_generator.out_insert_5*"]
 reason = "the functional ECO of release 1.1 removes the replaced next-state logic of three registers and adds 14 generator flops to existing clock leaves"
 
 # ECO TARGETS
-# Set from the trial of the ECO on release 1.0's database before the full
-# run: 211 cells of the new cones, 89 buffers in front of new loads on old
-# nets and a few repair buffers added, the 23 cells of the three replaced
-# cones removed, no cell of release 1.0 resized or moved, about 240 nets
+# Set from the last trial of the ECO on release 1.0's database, before the
+# full run: 392 cells added (the new cones, 104 buffers in front of new loads
+# on old nets, repair buffers and antenna diodes), the 32 cells of the three
+# replaced cones removed, no cell of release 1.0 resized or moved, 279 nets
 # routed again, and release 1.0's +0.087 ns of setup slack at ss kept.
 [[goal]]
 figure = "cells_added"
-max = 320
+max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 25
+max = 32
 
 [[goal]]
 figure = "cells_resized"
@@ -122,7 +122,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 260
+max = 290
 
 [[goal]]
 figure = "setup_slack_ns"

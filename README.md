@@ -94,9 +94,12 @@ It passed on a clean clone of ``64130cf`` with an empty ``HOME``, in 52 minutes 
 | target | what it does |
 |---|---|
 | ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``, ``make gds`` | the flow's stages, databases under ``build/flow/results`` |
-| ``make eco`` | repairs the routed database's last misses incrementally and finishes it as the variant ``eco``, which sign-off reads |
+| ``make eco`` | repairs the routed database's last misses incrementally and finishes it as the variant ``eco``, release 1.0's final database |
+| ``make eco-source`` | release 1.1's RTL and bench: a copy of ``rtl/`` and ``tb/`` in ``build/eco/source`` with the patches in ``eco/`` applied |
+| ``make insert`` | release 1.1: synthesizes the patched copy, copies the changed cones into release 1.0's final database and finishes it as the variant ``insert`` |
+| ``make bench-insert``, ``make views-insert`` | release 1.1's bench under ``signoff``, and its hand-off views in ``build/views_insert`` |
 | ``make views``, ``make views-only``, ``make views-case`` | the hand-off views and their read-back, and the read-back's bad case |
-| ``make signoff`` | the flow, the ECO, the whole sign-off, the views and the own checks, writing ``runs/signoff_result.rst`` and ``runs/signoff.csv`` |
+| ``make signoff`` | both releases: the flow, the ECOs, the whole sign-off of each configuration, the views and the own checks on each final database, writing ``runs/signoff_result.rst`` and ``runs/signoff.csv`` |
 | ``make check-floorplan`` | holds the placed database to the floorplan and scan targets |
 | ``make four-state``, ``make scan-flush``, ``make clock-report``, ``make idle-power`` | the own checks, each with a ``-case`` target that must fail on a bad input |
 | ``make bench`` | the testbench under ``signoff`` |
@@ -112,4 +115,4 @@ It passed on a clean clone of ``64130cf`` with an empty ``HOME``, in 52 minutes 
 - ``doc/integration.rst``: the notes for chip integration.
 - ``doc/design_review.rst``: the faults found in the plan and the test or run that covers each.
 - ``doc/verification.rst``: the bench runs, the surviving mutants, the models and the own checks.
-- ``runs/runs.rst``: the table of runs and a record of each run that decided something.
+- ``runs/runs.rst``: the table of runs and a record of each run that decided something, with ``runs/eco_insert.rst`` for release 1.1's ECO.

@@ -311,11 +311,11 @@ The specification and the plan were then fixed as below.
    * - Channel 1 is disabled in the middle of a 9,216-byte frame and still requested, while channel 0 keeps the gate open. A ``TX_INSERT`` write to channel 1 sets the flag for one cycle, and the beat selected then is inverted. A disable at edge *t* likewise reaches the flag only at *t* + 1.
      - medium
      - The enable dominates the set and the hold of the flag, the write is qualified by ``tx_enable`` in ``config_registers``, and the select stage takes the flag only with ``selected_enable``.
-     - ``insert`` (write to a disabled channel with a frame open, disable while pending)
+     - ``insert`` (write to a disabled channel with a frame open, disable while pending, and the disable swept from *w* - 6 to *w*), which fails on the planted fault that drops ``selected_enable``
    * - The outcomes hang on the write edge *w*, which no port shows, so a bench cannot tell whether one or two inverted bits are right. "Used by exactly one beat" contradicts the rows that drop an insertion.
      - medium
      - The interface gives *w* in port terms (the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes the update), says "at most one beat", and tells the host to write again only after bit 0 reads 0. ``insert_request`` is a combinational decode of the write cycle.
-     - ``insert`` (second write swept around the edge of use)
+     - ``insert`` (second write swept over eight offsets around the edge of use, each outcome checked at the predicted *w*)
    * - With ``THRESHOLD`` at 0, an insertion in in-order frame *F* fails its verdict. The note said that the frame after a failed frame relocks, while the receive rules relock the second frame after *F*'s end beat.
      - low
      - The note now names the second frame that starts after a failed frame's end beat.
@@ -335,4 +335,4 @@ The specification and the plan were then fixed as below.
    * - An RTL and a bench that both read "first payload bit" as the most significant bit (``tx_data[71]``) would pass together.
      - medium
      - The bench change is a patch of its own, written from the interface by an engineer who did not write the RTL, and a planted fault moves the inverted bit to ``tx_data[71]``.
-     - ``insert``, the ``[[fault]]`` of release 1.1's configuration
+     - ``insert``, and the planted fault ``insert_mask_bit_71`` of release 1.1's configuration, which the bench catches

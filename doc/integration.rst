@@ -18,7 +18,7 @@ It was made as an ECO on release 1.0's signed-off layout, so for integration:
 
 - Ports, pin shapes and positions, pin order, outline, orientation, keep-outs, supplies and the clock and reset scheme are those of release 1.0, and sign-off's ``frozen`` check holds them to release 1.0's final database.
 - No placed cell of release 1.0 moved or changed size. The ECO removed the 23 cells of the three replaced next-state cones and added the new cones beside the generator's select stage, the transmit output registers and the configuration read register, with buffers in front of new loads on old nets (runs/eco_insert.rst).
-- The 14 new flops are generator registers on existing leaves of the generator's gated clock, and join existing ``core_clk`` chains, so three chains are longer than in release 1.0 and the chain list view changes. No chain exceeds 1,100 flops.
+- The 14 new flops are generator registers on existing leaves of the generator's gated clock, and join existing ``core_clk`` chains: chain 5 now holds 1,037 flops (13 more) and chain 7 holds 1,025 (one more), so the chain list view changes. The scan ports and the chain limit of 1,100 flops are unchanged.
 - Every view is built again from release 1.1's final database (``make views-insert``, into ``build/views_insert``): GDS, LEF, netlists, SPEF, Liberty models, SDC, chain list and clock report. The LEF describes the same pins and obstructions as release 1.0's, and the port timing of the models is in `Figures of release 1.1`_.
 - The generator's gate still closes when no transmit channel is enabled, since a disabled channel drops its pending insertion, so the idle power share is unchanged in kind.
 
@@ -502,3 +502,5 @@ Open items
 - The setup margin at ss is thin (+0.087 ns): the generator's frame-state and the checker's context-state paths run about twenty stages and are launched 0.27 to 0.34 ns later than they are captured, and the ECO closed them by resizing. A change that reroutes the generator or checker region needs the ECO again.
 - The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
 - The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.
+- Any later ECO routes ``rx_clk`` again: on release 1.0's final database alone, with no change, the detailed router finds about 55 spacing violations of the clock tree's non-default rule that sign-off's DRC does not, reroutes those nets and leaves ``rx_clk``'s port unconnected. Both ECOs catch this with their open-net check and route the net again (runs/eco_insert.rst). The cause inside the router was not found.
+- Release 1.1's ECO keeps a copy of parts of the generator's select logic and of the register decode beside the original cells, where the new netlist's cones had no proved twin in release 1.0, so the block has some duplicate logic that a new synthesis would share.

@@ -52,3 +52,36 @@ Each trial ran ``flow/eco_insert.tcl`` on release 1.0's final database at 4 or 8
      - 211 and 95 buffers, 23
      - setup +0.09 ns, hold +0.05 ns, no slew or load miss after routing. ``frozen`` passed (306 added, 23 removed, none resized or moved, 234 nets routed again), and ``equiv`` failed
      - a new ``clkbuf_1`` of the cone had been tapped to its own output, since the buffer tree included new buffers, which made 11 loops, and 561 registers could not be paired because each synthesis had kept other names of merged registers. Only release 1.0's buffers now form a tree, and the synthesis that sign-off compares is written with release 1.0's register names.
+   * - 7
+     - 273 and 119 buffers and diodes, 32
+     - setup +0.09 ns, hold +0.05 ns, no slew or load miss after routing and extraction. Sign-off's ``equiv``, ``frozen`` and ``structure`` passed (392 added, 32 removed, none resized or moved, 279 nets routed again)
+     - the ECO of record. The twin proofs held one to one for 192 nets, which left 187 cells of the new cones to create, and 86 more where a twin's driver of the old netlist is no longer in the database. The targets of the configuration were set from this trial before the full run.
+
+Lines from the seventh trial's log:
+
+.. code-block:: text
+
+   eco_cones: 17589 points compared, 17560 proven, 3 changed
+   eco_cones: 752 simulated twins of nets of the new cones, 192 nets proved
+   eco_cones: 81 registers of the new netlist take their old names in .../insert/1_2_yosys_matched.v
+   ECO: 3 register pins rewired, 14 registers added, 273 cells created, 77 nets taken from the database
+   ECO: 32 cells removed
+   ECO: 63 new inputs moved to a nearer buffer of their net's tree
+   ECO: 104 old nets give their new loads a buffer of their own
+   ECO repair, placement estimates: setup endpoints 0, hold endpoints 0, slew pins 0, load pins 0
+   ECO: 54009 extracted nets checked, 1 open
+   ECO: rx_clk is open and is routed again
+   ECO after: setup endpoints 0, hold endpoints 0, slew pins 0, load pins 0
+
+The rx_clk port
+---------------
+
+Every incremental route so far, of both ECOs, has left ``rx_clk``'s port unconnected, on a net that the ECO did not change, and the open-net check has mended it each time by a second route.
+This time the cause was looked for on release 1.0's final database alone, with no netlist change: ``global_route -start_incremental``, ``global_route -end_incremental`` and ``detailed_route`` at 4 threads.
+
+- The detailed router's first iteration reports 56 metal-spacing violations on the signed-off database, which sign-off's DRC passes clean. Nearly all are between clock-tree nets, which carry the tree's non-default rule ``CTS_NDR_1``, and their neighbours: ``rx_clk_regs`` and ``clknet_1_0__leaf_rx_clk`` of the ``rx_clk`` tree, the FIFO entry clocks and ``clknet_0_ring_clk``. So the router takes these nets up because its own spacing of the rule is not met, not because of the ECO.
+- ``rx_clk``'s wire changes in that route (53 shapes before, 43 after), while ``ring_clk``, which carries the same rule and also ends at a port, keeps its wire.
+- With the rule taken off ``rx_clk`` alone, the router still reports 52 violations and still changes ``rx_clk``'s wire, so the rule on the port net is not what draws it in. Its tree's nets around it are.
+- The port of ``rx_clk`` is a met2 pin on the notch's lower edge between ``rx_data`` pins at the bus pitch. In every ECO the rerouted wire no longer reached it (RCX-0114, the port missing from the net's extracted connections), with no message from the router. Why the router gives up that pin was not found.
+
+The open-net check therefore stays in the ECO, and this is listed in the integration notes' open items.

@@ -90,3 +90,11 @@ views-insert: insert
 
 views-insert-only:
 	$(MAKE) --no-print-directory views-only $(INSERT_VARS) VIEWS_DIR=$(INSERT_VIEWS)
+
+# SIGN-OFF OF RELEASE 1.1 ALONE
+# Release 1.1's part of make signoff, on release 1.0's final database of the
+# last run: its ECO, its sign-off configuration, views and own checks.
+.PHONY: signoff-insert
+
+signoff-insert: eco eco-source
+	RELEASES=1.1 NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh

@@ -149,6 +149,13 @@ proc open_nets {spef} {
   }
   close $f
   if {$checked == 0} { utl::error FLW 93 "No net read from $spef." }
+  # A net that has no wire at all has no entry in the SPEF.
+  global block
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && [lsearch -exact $open $net] < 0} { lappend open $net }
+  }
   puts "ECO: $checked extracted nets checked, [llength $open] open"
   return $open
 }
@@ -163,6 +170,15 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/route_setup.tcl
 set cells_before [cell_state $block]
 set pins_before [net_pins $block]
+
+# INCREMENTAL ROUTE
+# Every edit below is made while the global router runs incrementally, so
+# that it routes each net that an edit touches. The router stops in its
+# dirty-net update on a net destroyed in that time (signal 11 in
+# updateDirtyRoutes), so dead logic is only cut loose here and destroyed once
+# the incremental route has ended. With every edit made before the
+# incremental route began instead, it routed none of the new nets.
+global_route -start_incremental
 
 # CONE COPY
 # Cone boundaries are found in the database by name: a register's or macro's
@@ -301,44 +317,53 @@ puts "ECO: [llength $eco_targets] register pins rewired, [llength $added_flops] 
   [llength $new_cells] cells created, $reused nets taken from the database"
 
 # DEAD LOGIC
-# Each replaced net is removed with the cells that drove only it, back to the
-# registers, ports and macros.
-set removed_cells {}
+# Each replaced net goes with the cells that drove only it, back to the
+# registers, ports and macros. Their inputs on live nets are disconnected now,
+# and the cells and their own nets are destroyed after the incremental route.
+set dead_cells {}
+set dead_nets {}
 proc sweep {net} {
-  global removed_cells block
-  if {$net eq "NULL"} return
+  global dead_cells dead_nets
+  if {$net eq "NULL" || [lsearch -exact $dead_nets $net] >= 0} return
   if {[llength [$net getBTerms]] > 0} return
   set driver "NULL"
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-    return
+    if {[lsearch -exact $dead_cells [$iterm getInst]] < 0} return
   }
-  if {$driver eq "NULL"} {
-    odb::dbNet_destroy $net
-    return
-  }
+  lappend dead_nets $net
+  if {$driver eq "NULL"} return
   set master [$driver getMaster]
-  if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]} return
+  if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]} {
+    set dead_nets [lrange $dead_nets 0 end-1]
+    return
+  }
   foreach iterm [$driver getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
       foreach load [[$iterm getNet] getITerms] {
-        if {![$load isOutputSignal]} return
+        if {![$load isOutputSignal]} {
+          set dead_nets [lrange $dead_nets 0 end-1]
+          return
+        }
       }
     }
   }
-  set inputs {}
+  lappend dead_cells $driver
   foreach iterm [$driver getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { sweep [$iterm getNet] }
   }
-  lappend removed_cells "[$driver getName] ([$master getName])"
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] { sweep $input }
 }
 foreach net [lsort -unique $old_nets] { sweep $net }
-puts "ECO: [llength $removed_cells] cells removed"
-foreach cell $removed_cells { puts "ECO: removed $cell" }
+foreach cell $dead_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $dead_nets $net] < 0} { $iterm disconnect }
+  }
+}
+puts "ECO: [llength $dead_cells] cells removed"
+foreach cell $dead_cells { puts "ECO: removed [$cell getName] ([[$cell getMaster] getName])" }
 step "cone copy"
 
 # PLACEMENT
@@ -435,16 +460,17 @@ proc distance {a b} {
 # buffers (the core reset, repair buffers), and its root can be far from the
 # new loads. Each new cell's input is moved to the net of that buffer tree
 # whose driver lies nearest to it. Only buffers of release 1.0 belong to a
-# tree: a new buffer of the cone once took its own output as its input. In the first trials, 12 new flops on the
+# tree: a new buffer of the cone once took its own output as its input, and
+# the dead cells' buffers are about to go. In the first trials, 12 new flops on the
 # reset tree's root took its slew to 1.9 ns after routing.
 proc buffer_tree {net} {
-  global new_cells
+  global new_cells dead_cells
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[lsearch -exact $new_cells $inst] >= 0} continue
+      if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $dead_cells $inst] >= 0} continue
       if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} { lappend nets $output }
@@ -671,22 +697,18 @@ dict for {name pins} $pins_after {
 }
 puts "ECO: [llength $changed] nets changed: [lmap net $changed {$net getName}]"
 
-# The global router stops in its dirty-net update on nets that were destroyed
-# while it ran incrementally (signal 11 in updateDirtyRoutes), so every edit
-# above is made first. Each changed net is then marked for the router by
-# disconnecting and connecting one of its pins, and loses its wires.
-global_route -start_incremental
 foreach net $changed {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {[lsearch -exact $dead_nets $net] < 0 && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+foreach cell $dead_cells {
+  odb::dbInst_destroy $cell
+}
+foreach net $dead_nets {
+  odb::dbNet_destroy $net
+}
 step "global routing"
 
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]

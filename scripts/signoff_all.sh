@@ -3,9 +3,19 @@
 set -u
 threads=${NUM_CORES:-8}
 out=build/signoff
+# RELEASES names the releases to sign off, both by default. With 1.1 alone,
+# release 1.0's results of the last run stay in place, and only release 1.1's
+# steps are run again.
+releases=${RELEASES:-1.0 1.1}
 mkdir -p $out
-rm -f $out/steps.txt
-git describe --always --dirty > $out/commit.txt
+if [[ " $releases " == *" 1.0 "* ]]; then
+  rm -f $out/steps.txt
+  git describe --always --dirty > $out/commit.txt
+else
+  touch $out/steps.txt
+  sed -i '/-insert \|^insert /d' $out/steps.txt
+fi
+git describe --always --dirty > $out/commit_insert.txt
 failed=()
 
 step() {
@@ -25,6 +35,8 @@ step() {
   tail -n 3 $out/$name.log
   return $status
 }
+
+if [[ " $releases " == *" 1.0 "* ]]; then
 
 # SIGN-OFF
 # OPEN (every miss on the pending list) exits 0, FAIL exits 1. The checks that
@@ -55,6 +67,11 @@ step clock-report make --no-print-directory clock-report
 step clock-report-case make --no-print-directory clock-report-case
 step idle-power make --no-print-directory idle-power
 step idle-power-case make --no-print-directory idle-power-case
+
+else
+  step insert make --no-print-directory insert NUM_CORES=$threads &
+  insert_job=$!
+fi
 
 # RELEASE 1.1
 # The ECO of release 1.1, built from release 1.0's final database, is signed

@@ -712,48 +712,116 @@ foreach net $dead_nets {
 step "global routing"
 
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-foreach name {rx_clk ring_clk} { port_wire $name }
-step "detailed routing"
 
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < 5} {
-  repair_antennas
+# DETAILED ROUTE AND CHECKS
+# Detailed routing with the flow's antenna rounds, then extraction, and each
+# open net is routed again from a new global route, at most twice.
+proc finish_route {tag} {
+  global route_args eco_dir
   detailed_route {*}$route_args
-  incr antenna_round
-}
-set antennas [check_antennas]
-set violations [drt::detailed_route_num_drvs]
-step "antenna rounds ($antenna_round)"
-if {$antennas > 0 || $violations > 0} {
-  utl::error FLW 95 "ECO left $antennas antenna nets and $violations routing violations."
-}
-
-# CONNECTIONS
-# Each open net is routed again from a new global route, at most twice.
-for {set try 0} {1} {incr try} {
-  extract_keeping_wires after
-  set open [open_nets $eco_dir/after_max.spef]
-  if {[llength $open] == 0} break
-  if {$try >= 2} {
-    utl::error FLW 96 "ECO left [llength $open] open nets: [lmap net $open {$net getName}]"
+  foreach name {rx_clk ring_clk} { port_wire $name }
+  step "detailed routing ($tag)"
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_round
   }
+  set antennas [check_antennas]
+  set violations [drt::detailed_route_num_drvs]
+  step "antenna rounds ($antenna_round)"
+  if {$antennas > 0 || $violations > 0} {
+    utl::error FLW 95 "ECO left $antennas antenna nets and $violations routing violations."
+  }
+  for {set try 0} {1} {incr try} {
+    extract_keeping_wires after
+    set open [open_nets $eco_dir/after_max.spef]
+    if {[llength $open] == 0} break
+    if {$try >= 2} {
+      utl::error FLW 96 "ECO left [llength $open] open nets: [lmap net $open {$net getName}]"
+    }
+    global_route -start_incremental
+    foreach net $open {
+      puts "ECO: [$net getName] is open and is routed again"
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    if {[drt::detailed_route_num_drvs] > 0 || [check_antennas] > 0} {
+      utl::error FLW 97 "ECO rerouting of open nets left routing violations or antennas."
+    }
+  }
+  step "connections ($tag)"
+  figures "after $tag"
+}
+finish_route "first route"
+
+# REPAIR AFTER ROUTING
+# Placement estimates of the new nets came out short: routed, x1 cells of the
+# cones drove up to 0.08 pF and setup fell to -2.0 ns where the estimates had
+# read -0.00 ns. Each further pass repairs on the extraction, with the cells
+# of release 1.0 held, legalizes what changed and routes it again, at most
+# twice while a miss remains.
+for {set pass 2} {$pass <= 3 && [misses] > 0} {incr pass} {
+  set cells_pass [cell_state $block]
+  set pins_pass [net_pins $block]
   global_route -start_incremental
-  foreach net $open {
-    puts "ECO: [$net getName] is open and is routed again"
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+  est::set_parasitics_src placement
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    puts "ECO: repair_design stopped: $message"
+  }
+  repair_timing -setup -setup_margin 0.1 -sequence sizeup,swap,buffer
+  repair_timing -hold -hold_margin 0.03
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_pass $name]} continue
+    if {[lindex [dict get $cells_pass $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set cells_now [cell_state $block]
+  set changed_pass {}
+  dict for {name pins} [net_pins $block] {
+    set net [$block findNet $name]
+    if {![dict exists $pins_pass $name] || [dict get $pins_pass $name] ne $pins} {
+      lappend changed_pass $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {![dict exists $cells_pass $inst] || [dict get $cells_pass $inst] ne [dict get $cells_now $inst]} {
+        lappend changed_pass $net
+        break
+      }
+    }
+  }
+  puts "ECO: pass $pass changed [llength $changed_pass] nets"
+  foreach net $changed_pass {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
-  if {[drt::detailed_route_num_drvs] > 0 || [check_antennas] > 0} {
-    utl::error FLW 97 "ECO rerouting of open nets left routing violations or antennas."
-  }
+  finish_route "pass $pass"
 }
-step "connections"
-figures "after"
 
 # RESULT
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -99,14 +99,17 @@ except = ["_41776_", "_41775_", "_58283_", "_58282_", "_58281_", "_58278_", "_58
 reason = "the functional ECO of release 1.1 removes the replaced next-state logic of three registers and adds 14 generator flops to existing clock leaves"
 
 # ECO TARGETS
-# Set from the last trial of the ECO on release 1.0's database, before the
-# full run: 392 cells added (the new cones, 104 buffers in front of new loads
-# on old nets, repair buffers and antenna diodes), the 32 cells of the three
-# replaced cones removed, no cell of release 1.0 resized or moved, 279 nets
-# routed again, and release 1.0's +0.087 ns of setup slack at ss kept.
+# Set from the trials of the ECO on release 1.0's database, before the full
+# run. The last routed trial added 392 cells (the new cones, 104 buffers in
+# front of new loads on old nets, repair buffers and antenna diodes), removed
+# the 32 cells of the three replaced cones, resized or moved no cell of
+# release 1.0 and routed 279 nets again, but left setup at -2.0 ns with slew
+# misses on new nets, which the repair after routing must close with up to
+# about 100 more buffers and their nets. Release 1.0's +0.087 ns of setup
+# slack at ss is to be kept.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 520
 
 [[goal]]
 figure = "cells_removed"
@@ -122,7 +125,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 290
+max = 420
 
 [[goal]]
 figure = "setup_slack_ns"

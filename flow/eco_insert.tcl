@@ -776,11 +776,15 @@ for {set pass 2} {$pass <= 3 && [misses] > 0} {incr pass} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
-  if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
-    puts "ECO: repair_design stopped: $message"
+  # Buffering moves build their trees from the incremental global route,
+  # which has no complete route for some nets here (RSZ-0074 stopped the
+  # first such pass), so after routing the repair only resizes and swaps pins.
+  if {[catch {repair_timing -setup -setup_margin 0.1 -sequence sizeup,swap} message]} {
+    puts "ECO: repair_timing stopped: $message"
   }
-  repair_timing -setup -setup_margin 0.1 -sequence sizeup,swap,buffer
-  repair_timing -hold -hold_margin 0.03
+  if {[catch {repair_timing -hold -hold_margin 0.03 -sequence sizeup,swap} message]} {
+    puts "ECO: hold repair stopped: $message"
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }

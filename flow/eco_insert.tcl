@@ -785,6 +785,34 @@ for {set pass 2} {$pass <= 3 && [misses] > 0} {incr pass} {
   if {[catch {repair_timing -hold -hold_margin 0.03 -sequence sizeup,swap} message]} {
     puts "ECO: hold repair stopped: $message"
   }
+  # repair_design stopped at once on this database (ORD-2018), so a new cell
+  # that drives a slew or load miss gets the next larger size of its cell.
+  set upsized 0
+  set drivers {}
+  foreach line [split [with_output_to_variable report_check_types -max_slew -max_capacitance -violators] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [lsearch -exact $new_cells $driver] >= 0 && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  foreach driver $drivers {
+    if {![regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] -> stem size]} continue
+    foreach larger {2 4 8 12 16} {
+      if {$larger <= $size} continue
+      set master [$db findMaster $stem$larger]
+      if {$master ne "NULL"} {
+        $driver swapMaster $master
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "ECO: pass $pass upsized $upsized drivers of slew or load misses"
   foreach inst $held {
     $inst setDoNotTouch 0
   }

@@ -336,3 +336,27 @@ The specification and the plan were then fixed as below.
      - medium
      - The bench change is a patch of its own, written from the interface by an engineer who did not write the RTL, and a planted fault moves the inverted bit to ``tx_data[71]``.
      - ``insert``, and the planted fault ``insert_mask_bit_71`` of release 1.1's configuration, which the bench catches
+
+Status after release 1.1's sign-off run
+---------------------------------------
+
+From ``make signoff-insert`` at ``63bbc49`` (runs/signoff_result.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - covered by
+     - result
+   * - Release 1.1: a write to a disabled channel, the write edge, the relock note, resets alone
+     - ``insert``, and the planted faults of the new logic
+     - passed; 20 of the 21 planted faults fail the bench, and ``insert_read_any_channel`` is a listed miss
+   * - Release 1.1: ``[frozen]``
+     - sign-off ``frozen`` and ``equiv``
+     - passed: ports, pins, pin order, outline, placement and clock tree kept, 32 cells removed and 14 flops added as listed
+   * - Release 1.1: chain list and clock leaves
+     - ``make scan-flush``, ``make check-floorplan-final``, ``make clock-report`` on release 1.1's database, ``equiv``
+     - scan flush, clock report and ``equiv`` passed; the floorplan check failed on chain balance, since 13 of the 14 new flops joined chain 5, and the generator leaf with four new flops reached 182 ps of clock slew at tt (sign-off ``clocks``); both are listed in ``signoff/pending``
+   * - Release 1.1: ``tx_data[71]`` in place of ``tx_data[64]``
+     - ``insert_mask_bit_71``
+     - caught by the bench

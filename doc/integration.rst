@@ -19,10 +19,19 @@ It was made as an ECO on release 1.0's signed-off layout, so for integration:
 - Ports, pin shapes and positions, pin order, outline, orientation, keep-outs, supplies and the clock and reset scheme are those of release 1.0, and sign-off's ``frozen`` check holds them to release 1.0's final database.
 - No placed cell of release 1.0 moved or changed size. The ECO removed the 23 cells of the three replaced next-state cones and added the new cones beside the generator's select stage, the transmit output registers and the configuration read register, with buffers in front of new loads on old nets (runs/eco_insert.rst).
 - The 14 new flops are generator registers on existing leaves of the generator's gated clock, and join existing ``core_clk`` chains: chain 5 now holds 1,037 flops (13 more) and chain 7 holds 1,025 (one more), so the chain list view changes. The scan ports and the chain limit of 1,100 flops are unchanged.
-- Every view is built again from release 1.1's final database (``make views-insert``, into ``build/views_insert``): GDS, LEF, netlists, SPEF, Liberty models, SDC, chain list and clock report. The LEF describes the same pins and obstructions as release 1.0's, and the port timing of the models is in `Figures of release 1.1`_.
+- Every view is built again from release 1.1's final database (``make views-insert``, into ``build/views_insert``): GDS, LEF, netlists, SPEF, Liberty models, SDC, chain list and clock report, and read back against flat timing as for release 1.0. The LEF describes the same pins and obstructions as release 1.0's.
 - The generator's gate still closes when no transmit channel is enabled, since a disabled channel drops its pending insertion, so the idle power share is unchanged in kind.
 
 The software must read ``ID`` to tell the releases apart: release 1.0 reads 0 at 0x400 to 0x4FF and ignores writes there.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make signoff-insert`` at ``63bbc49`` (runs/signoff_result.rst, runs/eco_insert.rst).
+Release 1.1 is not signed off: setup at ss is -0.245 ns on six endpoints (the configuration read register's bit 0 and the insertion flags), 18 pins of the ECO's new nets are over their slew limit and 9 over their load limit, 29 generator clock pins reach 182 ps at tt against 150 ps, and the ``core_clk`` chains differ by 13 flops.
+None of these touches a port: the port budgets, the port register skew (0.14 ns) and hold (+0.049 ns at ff) are those of release 1.0, and the clock report passes with ``core_clk`` at 3.18 ns and 0.44 ns and ``rx_clk`` at 2.56 ns and 0.22 ns at ss.
+Power at tt is 164.4 mW against 164.2 mW (estimates), and IR drop 0.04%.
+Until these are closed, integration should plan on release 1.0's layout and views, which release 1.1 replaces without any change at the boundary.
 
 Views
 -----
@@ -493,7 +502,7 @@ Inputs agree with flat timing to within 0.1 ps, and every port lies within the r
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-The block is signed off: ``make signoff`` ends ``SIGNOFF PASS`` with no pending row, and setup, hold, the port budgets and the port register skew are met in both modes at every corner.
+Release 1.0 is signed off: ``make signoff`` ends ``SIGNOFF PASS`` for it, and setup, hold, the port budgets and the port register skew are met in both modes at every corner. Release 1.1 is not (see `Figures of release 1.1`_).
 The worst setup slack is +0.087 ns at ss (generator frame state), the worst hold slack +0.064 ns at ff, the worst clock pin slew 142.8 ps at tt, and no pin is over its slew or load limit at any corner.
 
 Open items

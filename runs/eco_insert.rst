@@ -55,7 +55,15 @@ Each trial ran ``flow/eco_insert.tcl`` on release 1.0's final database at 4 or 8
    * - 7
      - 273 and 119 buffers and diodes, 32
      - setup +0.09 ns, hold +0.05 ns, no slew or load miss after routing and extraction. Sign-off's ``equiv``, ``frozen`` and ``structure`` passed (392 added, 32 removed, none resized or moved, 279 nets routed again)
-     - the ECO of record. The twin proofs held one to one for 192 nets, which left 187 cells of the new cones to create, and 86 more where a twin's driver of the old netlist is no longer in the database. The targets of the configuration were set from this trial before the full run.
+     - the twin proofs held one to one for 192 nets, which left 187 cells of the new cones to create, and 86 more where a twin's driver of the old netlist is no longer in the database. The first targets of the configuration were set from this trial.
+   * - ``make signoff`` at ``510f7df``, release 1.1's part
+     - the same
+     - release 1.0 signed off (``SIGNOFF PASS``). Release 1.1: ``routing``, ``lvs`` and ``parasitics`` failed on 394 nets of the new cones with no wire at all, and ``clocks`` on 29 clock pins over 150 ps at tt
+     - with every edit made before the incremental global route began, the router routed none of the new nets, and the open-net check read only the nets that the extraction lists, so trial 7's good figures had no wires behind them. Edits are now made while the router runs incrementally, dead logic is cut loose then and destroyed after the route, and the check counts a net of two or more pins without a wire as open.
+   * - 8
+     - 273 and 119, 32
+     - every net routed. Setup -2.01 ns at ``read_value[0]`` and -0.76 ns at the flags, 24 slew and 11 load misses
+     - the new cones' x1 cells drove routed wires of up to 0.08 pF, which the placement estimates had not shown. The ECO now repairs after routing, on the extraction, in up to two more passes, and the targets allow for the buffers that this adds.
 
 Lines from the seventh trial's log:
 
@@ -85,3 +93,50 @@ This time the cause was looked for on release 1.0's final database alone, with n
 - The port of ``rx_clk`` is a met2 pin on the notch's lower edge between ``rx_data`` pins at the bus pitch. In every ECO the rerouted wire no longer reached it (RCX-0114, the port missing from the net's extracted connections), with no message from the router. Why the router gives up that pin was not found.
 
 The open-net check therefore stays in the ECO, and this is listed in the integration notes' open items.
+
+The run of record
+-----------------
+
+``make signoff`` at ``510f7df`` rebuilt release 1.0 from a clean checkout and signed it off (``SIGNOFF PASS``), and its release 1.1 part failed as in the table above.
+After the fixes, ``make signoff-insert`` at ``63bbc49`` ran release 1.1's part again in the same checkout, on the same release 1.0 database, at 8 threads.
+Its ECO, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at ss (ns)
+     - setup endpoints
+     - slew, load misses
+     - what changed
+   * - release 1.0, before the ECO
+     - +0.09
+     - 0
+     - 0, 0
+     -
+   * - first route
+     - -2.01
+     - 12
+     - 24, 11
+     - 273 cells created (14 flops), 32 removed, 63 inputs tapped to nearer buffers, 104 buffers in front of new loads, two antenna rounds, ``rx_clk`` open and routed again
+   * - pass 2, resizing after routing
+     - -0.51
+     - 7
+     - 18, 9
+     - 39 cells resized, 88 nets routed again
+   * - pass 3
+     - -0.25
+     - 6
+     - 18, 9
+     - 48 nets routed again
+
+Upsizing the drivers of slew and load misses in the passes found none to upsize: the report that the pass reads is taken on placement estimates, on which the misses do not show. The slew and load misses therefore stayed, and they hold most of the remaining setup miss.
+
+What is open and why
+--------------------
+
+Three attempts were made at release 1.1's timing: repair on placement estimates before routing (trials 4 to 7), taps and buffers in front of new loads with wider slew and load margins (trials 5 to 7), and repair after routing on the extraction (the run of record).
+What limits them is the placement of the new cones: their cells start at the centre of what they connect to, between the configuration registers and the generator's select stage, so x1 cells of the synthesized netlist drive routed nets of 50 to 80 fF.
+Buffering after routing stopped on RSZ-0074 and repair_design on ORD-2018 (a pin that is no ITerm), so only resizing was left.
+The next attempt should buffer the new cones' long nets before routing with a wire model calibrated on this run, and spread the new flops over more leaves of the generator's tree, whose leaf with four new flops went from under 150 ps to 182 ps of clock slew at tt.
+The misses stand in ``signoff/pending`` with these figures.

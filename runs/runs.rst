@@ -300,3 +300,33 @@ Columns that a run did not reach are empty.
      -
      -
      -
+   * - ``make signoff`` on a clean checkout, 8 threads: release 1.0 SIGNOFF PASS again; release 1.1 failed (394 new nets without wires)
+     - ``510f7df``
+     - GDS, ECO, sign-off
+     - +0.087 (1.0)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45.9%
+     - ``eco_insert.rst``, ``signoff_result.rst``
+   * - release 1.1 ECO trial 8, every net routed, 8 threads
+     - ``1477a54``
+     - ECO
+     - -2.01
+     - -5.71
+     - +0.05
+     - 0
+     - 0
+     -
+     - ``eco_insert.rst``
+   * - ``make signoff-insert`` in the same checkout, 8 threads: release 1.1 SIGNOFF FAIL on slack, electrical, clocks, goals and one fault
+     - ``63bbc49``
+     - ECO, sign-off
+     - -0.245
+     - -0.32
+     - +0.049
+     - 0
+     - 0
+     - 46.0%
+     - ``eco_insert.rst``, ``signoff_result.rst``

@@ -2,56 +2,65 @@
 
 Wadebridge-BERT is the PRBS31 frame generator and sequence and bit-error checker for one 25G port of the tester ASIC.
 It builds frames for 256 streams on the transmit side, answering the OTN mapper's beat requests in exactly 6 cycles, and checks received frames on a 256-bit bus, counting lost, late and duplicate frames and payload bit errors for each stream.
-A serial register ring at 25 MHz gives configuration and counter access.
+A serial register ring at 25 MHz gives configuration and counter access, and from release 1.1 on the register ``TX_INSERT`` inverts single payload bits on the transmit side, so that a link and its analyzer can be shown to count exactly what was injected.
 The block is built flat in sky130hd at 10.24 ns (``core_clk``), with nine 256x32 SRAM macros, in an L around the mapper, which fills the notch at the northeast corner.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of the last full run (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
-It is drawn by ``make picture``.
+The picture shows release 1.1's final layout (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
+It is drawn by ``make picture FINAL_ODB=build/flow/results/sky130hd/wadebridge_bert/insert/6_final.odb``.
 
-**Status: signed off (SIGNOFF PASS), release 1.0.**
-The last full run is ``make signoff`` on a clean clone of commit ``64130cf`` (runs/signoff_result.rst), 8 threads.
-Its clone took the flow's stages up to routing from the run of ``8e80642`` on the same clone, whose inputs those stages share, and ran the ECO, the final steps, sign-off, the views and the own checks anew.
-Sign-off ends ``SIGNOFF PASS`` with nothing pending, and every own check passes (clock report, utilization over the L, scan flush, four-state, idle power, views read-back), each with its bad case failing.
-``signoff run --release`` on the same layout at ``4428719``, which adds only the run's records to ``64130cf``, is in the Release 1.0 section.
-``make signoff`` signs off the database of the ECO stage (``make eco``), which on this layout repaired setup from -0.35 ns to +0.09 ns at ss in one pass (runs/eco_passes.rst).
+**Status: release 1.0 signed off (SIGNOFF PASS). Release 1.1, release 1.0 with the transmit error insertion ECO, is built and verified in function, and not signed off: its timing after the ECO is still open.**
+
+- Release 1.0 was rebuilt from a clean checkout by ``make signoff`` at ``510f7df`` (8 threads), and its final database came out identical to that of ``64130cf`` (the same SHA-256). ``signoff run signoff/wadebridge_bert.toml`` ended ``SIGNOFF PASS`` again, and every own check passed with its bad case failing.
+- Release 1.1's part was then run again alone, after the fixes that the first run called for, by ``make signoff-insert`` at ``63bbc49`` in the same checkout (runs/eco_insert.rst, runs/signoff_result.rst). Its bench, coverage, mutants, planted faults, equivalence with the patched synthesis, the ``[frozen]`` comparison with release 1.0's database, DRC, LVS and routing are the figures below. Setup at ss and slew and load on nets of the new cones remain over their limits, and are listed in ``signoff/pending`` with their figures and cause.
 
 ## Targets
 
-Figures are from ``make signoff`` on a clean clone of ``64130cf`` (runs/signoff_result.rst, runs/closure.rst, runs/eco_passes.rst), at ss (1.60 V, 100 C) unless stated.
+Release 1.1's figures are from ``make signoff-insert`` at ``63bbc49`` (runs/signoff_result.rst, runs/eco_insert.rst), release 1.0's from ``make signoff`` at ``510f7df``, which matched those of ``64130cf``. All are at ss (1.60 V, 100 C) unless stated.
 Every figure that includes an SRAM path or SRAM power is an estimate, since the macro has a typical Liberty view only.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| receive throughput | at least 24.97 Gb/s | 24.98 Gb/s | met (bench ``workload``) |
-| transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | met |
-| request to beat | at most 7 cycles | 6 cycles | met |
-| first payload beat checked after its header's pop | at most 6 cycles | 5 cycles | met (checker assertion, every bench run) |
-| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,231 synthesized cells at ``CHANNELS`` = 12 | sign-off ``size`` passes |
-| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | +0.087 ns | met |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.049 ns at ff (removal; hold +0.064 ns in both modes) | met |
-| ``shift`` mode at 25 MHz | slack >= 0 | met in setup and hold | met |
-| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met, port register skew 0.14 ns | met |
-| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 3.18 ns and 0.44 ns (1.81 and 0.26 at tt, 1.25 and 0.19 at ff), estimates at the SRAM clock pins | met (clock report) |
-| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.56 ns and 0.22 ns | met (clock report) |
-| regional gates against their 1.0 ns trunk latency | within 0.25 ns | 0.91 ns at ss, all four | met (clock report) |
-| clock pin slew at tt | at most 150 ps | 142.8 ps, none of 11,325 pins over | met |
-| slew and load | Liberty's and 1.5 ns | no pin over at any corner | met |
-| idle standard-cell power | at most 15% of full load | 6.97% (7.83 mW against 112.2 mW at tt, estimate) | met (idle power check) |
-| static IR drop | at most 3% per rail | 0.04% (0.76 mV, estimate) | met (sign-off ``ir``) |
-| signal layers | met1 to met4 | met1 to met4 | met |
-| DRC, LVS, routing | clean | clean | met |
-| antennas | none | none | met |
-| equivalence, crossings, gate-level bench, scan flush, four-state | pass | pass | met |
-| utilization over the L | 46 +/- 2% | 45.9% (673,037 um2 of cells and taps, 1,716,413 um2 of macros) | met (floorplan check) |
-| die area | 7,000,000 to 7,082,000 um2 | 7,081,560 um2 | met (sign-off ``goals``) |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | met |
-| coverage | 90% of lines and branches | 98.9% and 97.8% | met, in CI |
+| target | specification | release 1.1 | release 1.0 | status of 1.1 |
+|---|---|---|---|---|
+| receive throughput | at least 24.97 Gb/s | 24.98 Gb/s | 24.98 Gb/s | met (bench ``workload``) |
+| transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | 25.00 Gb/s | met |
+| request to beat | at most 7 cycles | 6 cycles | 6 cycles | met |
+| single-bit insertion (``TX_INSERT``) | exactly one inverted payload bit per request, outcomes as specified | as specified in every case of the ``insert`` run | none | met, one planted fault not caught (``signoff/pending``) |
+| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,153 synthesized cells | 45,231 | sign-off ``size`` passes |
+| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | -0.245 ns on 6 endpoints, all in the ECO's new logic | +0.087 ns | **missed**, pending |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.049 ns at ff (removal; hold +0.063 ns) | +0.049 ns | met |
+| ``shift`` mode at 25 MHz | slack >= 0 | met in setup and hold | met | met |
+| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met, port register skew 0.14 ns | met, 0.14 ns | met |
+| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 3.18 ns and 0.44 ns, estimates at the SRAM clock pins | 3.18 ns and 0.44 ns | met (clock report) |
+| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.56 ns and 0.22 ns | 2.56 ns and 0.22 ns | met (clock report) |
+| clock pin slew at tt | at most 150 ps | 182.0 ps, 29 of 11,339 pins over, on leaves with new flops | 142.8 ps | **missed**, pending |
+| slew and load | Liberty's and 1.5 ns | 18 pins over slew and 9 over load, all on the ECO's new nets | none over | **missed**, pending |
+| idle standard-cell power | at most 15% of full load | see runs/signoff_result.rst | 6.97% (estimate) | own check |
+| static IR drop | at most 3% per rail | 0.04% (0.76 mV, estimate) | 0.04% | met |
+| power at tt | reported | 164.4 mW (estimate) | 164.2 mW | reported |
+| DRC, LVS, routing, antennas | clean | clean | clean | met |
+| equivalence, crossings, gate-level bench, four-state, scan flush | pass | pass | pass | met |
+| ``[frozen]`` against release 1.0 | ports, pins, pin order, outline, placement and clock tree kept | kept, 32 cells removed and 14 flops added as listed | | met |
+| scan chains | each clock's chains within one flop of each other | ``core_clk`` chains differ by 13 flops | balanced | **missed**, pending |
+| utilization over the L | 46 +/- 2% | 46.0% (675,460 um2 of cells and taps) | 45.9% | met |
+| die area | 7,000,000 to 7,082,000 um2 | 7,081,560 um2 | 7,081,560 um2 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | met |
+| coverage | 90% of lines and branches | 98.9% and 97.8% | 98.9% and 97.8% | met |
+
+Release 1.1's own targets for its ECO were set from its trials before the run of record (``signoff/wadebridge_bert_insert.toml``):
+
+| ECO figure | target | result |
+|---|---|---|
+| cells added | at most 520 | 392 |
+| cells removed | at most 32 | 32 |
+| cells of release 1.0 resized | 0 | 0 |
+| cells of release 1.0 moved | 0 | 0 |
+| nets routed again | at most 420 | 860, missed: the two repair passes after routing and their antenna rounds |
+| setup slack kept at ss | at least +0.08 ns | -0.245 ns, missed |
 
 ## Hand-off views
 
-``make views`` builds the views from the database that ``make signoff`` signs off (the ECO's, ``build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb``) into ``build/views``, and ``make views-only`` builds them from an existing layout without running the flow.
+``make views-insert`` builds release 1.1's views from its final database (``build/flow/results/sky130hd/wadebridge_bert/insert/6_final.odb``) into ``build/views_insert``, and ``make views`` release 1.0's from its own (``.../eco/6_final.odb``) into ``build/views``. ``make views-only`` and ``make views-insert-only`` build them from an existing layout without running the flow. Each set holds the files below and is read back against flat timing.
 
 | view | file |
 |---|---|
@@ -67,12 +76,21 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 
 ``doc/integration.rst`` says how chip integration places, clocks, supplies and tests the four copies.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of ``make signoff`` on a clean clone of ``64130cf``: the RTL frozen at ``f462a80``, the frozen outline, full scan on twelve chains, the scripted ``core_clk`` trees with the tree builder's spread leaves split, a buffer beside every SRAM pin, and the ECO in passes, with the views listed above and the sign-off record in runs/signoff_result.rst and runs/signoff.csv.
-``signoff run signoff/wadebridge_bert.toml --release`` on this layout, from a clean checkout of ``4428719`` (``64130cf`` with the run's records), with the ``lock`` check comparing the locked limits, ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, faults``, in 33 minutes on 12 threads.
-Its first run, from a checkout whose runs/signoff.csv still held the figures of ``290f104``, had passed every check but ``record`` (``excepted_endpoints: 6458, recorded as 6296``), since the record is compared with the figures of the run being released.
-Commits after it change only documents and run records.
+| release | content | build | status |
+|---|---|---|---|
+| 1.1 | release 1.0 with the ECO of ``TX_INSERT`` and ``ID`` 0x57420101 (``eco/``, runs/eco_insert.rst) | ``make insert``, views by ``make views-insert`` | not signed off: setup, slew and load on the ECO's new nets, in ``signoff/pending`` |
+| 1.0 | the RTL frozen at ``f462a80``, layout of ``64130cf`` | ``make eco``, views by ``make views`` | signed off, tag ``release-1.0`` |
+
+Both are built from one checkout. ``make signoff`` builds release 1.0's layout and its closure ECO, signs it off with ``signoff/wadebridge_bert.toml``, then builds release 1.1's ECO from that final database and signs it off with ``signoff/wadebridge_bert_insert.toml``, and runs every own check on both final databases.
+Release 1.1's RTL and bench are never in ``rtl/`` or ``tb/``, which hold release 1.0 under the lock: ``make eco-source`` writes them into ``build/eco/source`` from the patches in ``eco/``.
+
+Release 1.0 is the layout of ``make signoff`` on a clean clone of ``64130cf``: the frozen outline, full scan on twelve chains, the scripted ``core_clk`` trees with the tree builder's spread leaves split, a buffer beside every SRAM pin, and the ECO in passes.
+``signoff run signoff/wadebridge_bert.toml --release`` on this layout, from a clean checkout of ``4428719`` (``64130cf`` with the run's records), ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, faults``, in 33 minutes on 12 threads.
+Its first run, from a checkout whose runs/signoff.csv still held the figures of ``290f104``, had passed every check but ``record``, since the record is compared with the figures of the run being released.
+
+``signoff run --release`` was not run on release 1.1's configuration, since its sign-off has open items and a release run allows none.
 
 ## Tools
 

@@ -35,7 +35,7 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.56 ns and 0.22 ns | 2.56 ns and 0.22 ns | met (clock report) |
 | clock pin slew at tt | at most 150 ps | 182.0 ps, 29 of 11,339 pins over, on leaves with new flops | 142.8 ps | **missed**, pending |
 | slew and load | Liberty's and 1.5 ns | 18 pins over slew and 9 over load, all on the ECO's new nets | none over | **missed**, pending |
-| idle standard-cell power | at most 15% of full load | see runs/signoff_result.rst | 6.97% (estimate) | own check |
+| idle standard-cell power | at most 15% of full load | 6.96% (7.83 mW against 112.4 mW at tt, estimate) | 6.97% | met (idle power check) |
 | static IR drop | at most 3% per rail | 0.04% (0.76 mV, estimate) | 0.04% | met |
 | power at tt | reported | 164.4 mW (estimate) | 164.2 mW | reported |
 | DRC, LVS, routing, antennas | clean | clean | clean | met |

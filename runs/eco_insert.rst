@@ -276,3 +276,12 @@ Three attempts were made: the run at ``63bbc49`` (-0.245 ns, new cones unrepaire
 What limits it is that the new flops must go on leaves of the generator's region, and those leaves both launch the select logic's critical paths and are near their slew limit.
 A leaf choice that also weighs the setup slack of paths launched from the leaf's sinks would be the next attempt.
 The miss stands in ``signoff/pending``, and the release run was not made, since a release run allows no open item.
+
+The whole run from a clean checkout
+-----------------------------------
+
+``make signoff`` on a clean checkout of ``d88bd93`` (a new machine, empty build folder, 8 threads, 149 minutes) rebuilt release 1.0 from its RTL, signed it off, built release 1.1's ECO on its final database and signed that off, and ran every own check on both final databases, each bad case failing (runs/signoff_result.rst).
+``signoff run signoff/wadebridge_bert.toml`` ended ``SIGNOFF PASS wadebridge_bert: 29 passed``, and ``signoff run signoff/wadebridge_bert_insert.toml`` ended ``SIGNOFF OPEN wadebridge_bert_insert (not signed off): 30 passed; open: goals``.
+Both runs recorded the same figures as before: runs/signoff.csv came out unchanged, with setup +0.042 ns at ss, hold +0.049 ns at ff and 143.2 ps of clock-pin slew at tt for release 1.1.
+The ECO's figures against its targets are those of the table above; the open item is the same kept-slack target, now with its three attempts behind it.
+The fourth attempt named above, a leaf choice that weighs the setup slack of paths launched from the leaf's sinks, was not run.

@@ -390,3 +390,13 @@ Columns that a run did not reach are empty.
      -
      -
      -
+   * - ``make signoff`` on a clean checkout, 8 threads, 149 minutes: release 1.0 SIGNOFF PASS (29 passed), release 1.1 SIGNOFF OPEN (30 passed, open only the ECO's kept-slack goal), every own check passed on both; every recorded figure as before
+     - ``d88bd93``
+     - GDS, ECOs, sign-off
+     - +0.042 (1.1), +0.087 (1.0)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 46.0%
+     - ``eco_insert.rst``, ``signoff_result.rst``

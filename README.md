@@ -12,12 +12,13 @@ It is drawn by ``make picture FINAL_ODB=build/flow/results/sky130hd/wadebridge_b
 
 **Status: release 1.0 signed off (SIGNOFF PASS). Release 1.1, release 1.0 with the transmit error insertion ECO, meets every limit of the specification and passes every own check, and ends SIGNOFF OPEN on one of the ECO's own targets: it keeps +0.042 ns of release 1.0's setup slack at ss against the +0.08 ns set before the run. It is not released.**
 
-- Release 1.0 was rebuilt from a clean checkout by ``make signoff`` at ``510f7df`` (8 threads), and its final database came out identical to that of ``64130cf`` (the same SHA-256). ``signoff run signoff/wadebridge_bert.toml`` ended ``SIGNOFF PASS`` again, and every own check passed with its bad case failing.
-- Release 1.1's part was then run again alone, on the same release 1.0 database, by ``make signoff-insert``: at ``63bbc49`` (setup -0.245 ns, slew, load, clock slew and chain balance missed), at ``ee00f1d`` (clock slew 172 ps missed) and at ``c3a9491``, the run of record (runs/eco_insert.rst, runs/signoff_result.rst). ``signoff run signoff/wadebridge_bert_insert.toml`` ended ``SIGNOFF OPEN: 30 passed; open: goals``, with the kept-slack target in ``signoff/pending``. A whole ``make signoff`` from a clean checkout was not run again after ``510f7df``; no input of release 1.0's layout has changed since.
+- ``make signoff`` from a clean checkout of ``d88bd93`` (8 threads, 149 minutes) rebuilt both releases and ended with every step passed: ``signoff run signoff/wadebridge_bert.toml`` ``SIGNOFF PASS wadebridge_bert: 29 passed``, ``signoff run signoff/wadebridge_bert_insert.toml`` ``SIGNOFF OPEN: 30 passed; open: goals``, and every own check passed on both final databases with its bad case failing (runs/signoff_result.rst). Every recorded figure equals that of the runs before (runs/signoff.csv is unchanged).
+- ``signoff run signoff/wadebridge_bert_insert.toml --release`` on that checkout's layout: see runs/eco_insert.rst (The release run).
+- Before that, release 1.0 was rebuilt from a clean checkout by ``make signoff`` at ``510f7df``, and its final database came out identical to that of ``64130cf`` (the same SHA-256). Release 1.1's part was run alone by ``make signoff-insert`` at ``63bbc49`` (setup -0.245 ns, slew, load, clock slew and chain balance missed), at ``ee00f1d`` (clock slew 172 ps missed) and at ``c3a9491`` (the figures above), the three attempts at the kept-slack target (runs/eco_insert.rst).
 
 ## Targets
 
-Release 1.1's figures are from ``make signoff-insert`` at ``c3a9491`` (runs/signoff_result.rst, runs/eco_insert.rst), release 1.0's from ``make signoff`` at ``510f7df``, which matched those of ``64130cf``. All are at ss (1.60 V, 100 C) unless stated.
+Both releases' figures are from ``make signoff`` on a clean checkout of ``d88bd93`` (runs/signoff_result.rst, runs/eco_insert.rst); they equal those of ``make signoff-insert`` at ``c3a9491`` and, for release 1.0, of ``64130cf``. All are at ss (1.60 V, 100 C) unless stated.
 Every figure that includes an SRAM path or SRAM power is an estimate, since the macro has a typical Liberty view only.
 
 | target | specification | release 1.1 | release 1.0 | status of 1.1 |
@@ -80,7 +81,7 @@ Release 1.1's own targets for its ECO were set from its trials before the run of
 
 | release | content | build | status |
 |---|---|---|---|
-| 1.1 | release 1.0 with the ECO of ``TX_INSERT`` and ``ID`` 0x57420101 (``eco/``, runs/eco_insert.rst) | ``make insert``, views by ``make views-insert`` | SIGNOFF OPEN at ``c3a9491``: the ECO's kept-slack target, in ``signoff/pending``; not released |
+| 1.1 | release 1.0 with the ECO of ``TX_INSERT`` and ``ID`` 0x57420101 (``eco/``, runs/eco_insert.rst) | ``make insert``, views by ``make views-insert`` | SIGNOFF OPEN at ``d88bd93`` (whole ``make signoff``, clean checkout): the ECO's kept-slack target, in ``signoff/pending``; not released |
 | 1.0 | the RTL frozen at ``f462a80``, layout of ``64130cf`` | ``make eco``, views by ``make views`` | signed off, tag ``release-1.0`` |
 
 Both are built from one checkout. ``make signoff`` builds release 1.0's layout and its closure ECO, signs it off with ``signoff/wadebridge_bert.toml``, then builds release 1.1's ECO from that final database and signs it off with ``signoff/wadebridge_bert_insert.toml``, and runs every own check on both final databases.

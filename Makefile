@@ -103,6 +103,19 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-source
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
+# POINTERS
+# Every pointer from the README and the documents to a section of a project
+# document must name a section that is there; the case must fail.
+.PHONY: check-pointers check-pointers-case
+
+check-pointers:
+	python3 scripts/check_pointers.py
+
+check-pointers-case:
+	mkdir -p build
+	python3 scripts/check_pointers.py tests/cases/bad_pointer.rst > build/bad_pointer.log 2>&1; test $$? -ne 0
+	grep "has no section 'No such section'" build/bad_pointer.log
+
 # CI
-ci: signoff-function bench-insert check-floorplan check-floorplan-case signoff-early
-	@echo "ci: function checks of both releases, flow through placement, floorplan check and early sign-off passed"
+ci: check-pointers check-pointers-case signoff-function bench-insert check-floorplan check-floorplan-case signoff-early
+	@echo "ci: document pointers, function checks of both releases, flow through placement, floorplan check and early sign-off passed"

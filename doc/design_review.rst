@@ -297,7 +297,7 @@ The layout of ``make signoff`` on a clean clone of ``64130cf`` (runs/closure.rst
 Review of release 1.1
 ---------------------
 
-Transmit error insertion (``TX_INSERT``, ``doc/interface.rst``, Error insertion) changes the register map and the generator's gated logic, so its specification and the patch's plan (``doc/plan.rst``, Error insertion) were reviewed against the requirements before the RTL was written, by working cases through the release 1.0 RTL cycle by cycle.
+Transmit error insertion (``TX_INSERT``, ``doc/interface.rst``, Error insertion) changes the register map and the generator's gated logic, so its specification and the patch's plan (``doc/plan.rst``, Error insertion (release 1.1)) were reviewed against the requirements before the RTL was written, by working cases through the release 1.0 RTL cycle by cycle.
 The specification and the plan were then fixed as below.
 
 .. list-table::

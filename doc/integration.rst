@@ -31,7 +31,7 @@ From ``make signoff-insert`` at ``c3a9491`` (runs/signoff_result.rst, runs/eco_i
 Every limit of the specification is met: setup +0.042 ns at ss, hold +0.049 ns at ff, no pin over its slew or load limit, and clock-pin slew at most 143.2 ps at tt.
 None of the ECO's changes touches a port: the port budgets, the port register skew (0.14 ns) and hold are those of release 1.0, and the clock report passes with ``core_clk`` at 3.18 ns and 0.44 ns and ``rx_clk`` at 2.56 ns and 0.22 ns at ss.
 Power at tt is 164.4 mW against 164.2 mW (estimates), IR drop 0.04%, and the idle share 6.97%.
-Sign-off ends ``SIGNOFF OPEN`` on one of the ECO's own targets, the setup slack kept from release 1.0 (+0.042 ns against +0.08 ns), so release 1.1 is not released. Its views can be used for integration trials, and they replace release 1.0's without any change at the boundary.
+Sign-off ends ``SIGNOFF OPEN`` on one of the ECO's own targets, the setup slack kept from release 1.0 (+0.042 ns against +0.08 ns), which four attempts did not meet, so release 1.1 is not released and release 1.0 is the release to integrate. Release 1.1's views can be used for integration trials, and they replace release 1.0's without any change at the boundary.
 
 Views
 -----
@@ -512,4 +512,5 @@ Open items
 - The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
 - The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.
 - Any later ECO routes ``rx_clk`` again: on release 1.0's final database alone, with no change, the detailed router finds about 55 spacing violations of the clock tree's non-default rule that sign-off's DRC does not, reroutes those nets and leaves ``rx_clk``'s port unconnected. Both ECOs catch this with their open-net check and route the net again (runs/eco_insert.rst). The cause inside the router was not found.
+- Release 1.1's ECO routed 30 clock nets again that it did not change (``rx_clk``, ``rx_clk_regs``, ``ring_clk``'s root, the FIFO entry clocks and ten nets of the generator, checker and configuration trees), for the same spacing reading. Against release 1.0, their sinks moved by -5.8 to +17.8 ps at ss and -1.1 to +4.1 ps at ff (runs/eco_insert.rst, Rerouted nets). Release 1.1's sign-off and views are taken on the routed result, so its figures include these moves, but a chip that closed timing on release 1.0's views must take release 1.1's views again. Holding such nets' wires in an incremental route needs a router setting that does not exist, and is open.
 - Release 1.1's ECO keeps a copy of parts of the generator's select logic and of the register decode beside the original cells, where the new netlist's cones had no proved twin in release 1.0, so the block has some duplicate logic that a new synthesis would share.

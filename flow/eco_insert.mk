@@ -50,21 +50,7 @@ $(INSERT_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/files.f flow/config.mk
 # compares the final netlist with. The flow's fill, report and
 # GDS steps then run on the result. Like the closure ECO, the stage runs again
 # only when the content of an input changes.
-# RELEASE 1.0'S CLOCK-PIN SLEW AT TT
-# The ECO times only ss and ff, and its leaf choice reads each leaf's
-# clock-pin slew at tt on release 1.0's final database from this table
-# (scripts/clock_leaves.tcl on the kit's nominal extraction).
-ECO_LEAVES = $(FLOW_WORK)/results/sky130hd/wadebridge_bert/eco_leaves
-ECO_LEAF_TT = $(ECO_LEAVES)/tt_025C_1v80.tsv
-
-$(ECO_LEAF_TT): $(ECO_RESULTS)/6_final.gds scripts/clock_leaves.tcl
-	mkdir -p $(ECO_LEAVES)
-	DATABASE=$(ECO_RESULTS)/6_final.odb CORNER=tt_025C_1v80 RULES=nom SRAM_LIB=$(ECO_SRAM_LIB) OUT=$@ \
-	  openroad -no_init -no_splash -exit -threads 2 scripts/clock_leaves.tcl > $(ECO_LEAVES)/tt_025C_1v80.log 2>&1 \
-	  || { tail -n 20 $(ECO_LEAVES)/tt_025C_1v80.log; rm -f $@; exit 1; }
-	test -s $@ && test -s $@.sinks
-
-INSERT_INPUTS = $(ECO_LEAF_TT) $(ECO_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yosys.v $(INSERT_RESULTS)/1_2_yosys.v \
+INSERT_INPUTS = $(ECO_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yosys.v $(INSERT_RESULTS)/1_2_yosys.v \
 	$(BASE_RESULTS)/scan_chains.txt flow/eco_cones.py flow/eco_insert.tcl flow/route_setup.tcl flow/config.mk \
 	$(wildcard constraints/*.sdc) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF) \
 	$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -72,7 +58,7 @@ INSERT_INPUTS = $(ECO_LEAF_TT) $(ECO_RESULTS)/6_final.odb $(BASE_RESULTS)/1_2_yo
 
 insert: $(INSERT_RESULTS)/6_final.gds
 
-$(INSERT_RESULTS)/inputs.sha256: $(ECO_RESULTS)/6_final.gds $(INSERT_RESULTS)/1_2_yosys.v $(ECO_LEAF_TT) FORCE
+$(INSERT_RESULTS)/inputs.sha256: $(ECO_RESULTS)/6_final.gds $(INSERT_RESULTS)/1_2_yosys.v FORCE
 	sha256sum $(INSERT_INPUTS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -81,7 +67,7 @@ $(INSERT_RESULTS)/5_route.odb: $(INSERT_RESULTS)/inputs.sha256
 	python3 flow/eco_cones.py --old $(BASE_RESULTS)/1_2_yosys.v --new $(INSERT_RESULTS)/1_2_yosys.v \
 	  --liberty $(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib --work $(INSERT_RESULTS)/compare \
 	  --matched $(INSERT_RESULTS)/1_2_yosys_matched.v --output $(INSERT_RESULTS)/eco_plan.tcl
-	LEAF_TT=$(ECO_LEAF_TT) ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_DIR=$(INSERT_RESULTS) ECO_PLAN=$(INSERT_RESULTS)/eco_plan.tcl \
+	ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_DIR=$(INSERT_RESULTS) ECO_PLAN=$(INSERT_RESULTS)/eco_plan.tcl \
 	  SCAN_CHAINS=$(BASE_RESULTS)/scan_chains.txt SRAM_LIB=$(ECO_SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_insert.tcl > $(INSERT_RESULTS)/eco.log 2>&1 \
 	  || { tail -n 20 $(INSERT_RESULTS)/eco.log; rm -f $@; exit 1; }
@@ -112,29 +98,6 @@ views-insert-only:
 
 signoff-insert: eco eco-source
 	RELEASES=1.1 NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
-
-# LEAF PREDICTION
-# The ECO run as far as its clock step, on the same inputs as make insert. Its
-# log gives, for each new flop, the leaves within reach, the one it takes and
-# the predicted shift of that leaf's sinks and the slack it keeps. It writes
-# no database.
-INSERT_PREDICT = $(INSERT_RESULTS)/predict
-
-.PHONY: insert-predict
-
-insert-predict: $(INSERT_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.gds $(ECO_LEAF_TT)
-	rm -rf $(INSERT_PREDICT)
-	mkdir -p $(INSERT_PREDICT)
-	python3 flow/eco_cones.py --old $(BASE_RESULTS)/1_2_yosys.v --new $(INSERT_RESULTS)/1_2_yosys.v \
-	  --liberty $(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib --work $(INSERT_PREDICT)/compare \
-	  --matched $(INSERT_PREDICT)/1_2_yosys_matched.v --output $(INSERT_PREDICT)/eco_plan.tcl
-	ECO_STOP_AFTER=clocks LEAF_TT=$(ECO_LEAF_TT) ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$(INSERT_PREDICT)/none.odb \
-	  ECO_DIR=$(INSERT_PREDICT) ECO_PLAN=$(INSERT_PREDICT)/eco_plan.tcl \
-	  SCAN_CHAINS=$(BASE_RESULTS)/scan_chains.txt SRAM_LIB=$(ECO_SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_insert.tcl > $(INSERT_PREDICT)/eco.log 2>&1 \
-	  || { tail -n 20 $(INSERT_PREDICT)/eco.log; exit 1; }
-	grep -q "^ECO: stopped after the clock step" $(INSERT_PREDICT)/eco.log
-	grep "^ECO prediction" $(INSERT_PREDICT)/eco.log
 
 # CLOCK LEAF TABLES
 # scripts/clock_leaves.tcl on one database at ss, tt and ff, each corner in a

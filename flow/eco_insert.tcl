@@ -175,66 +175,6 @@ extract_keeping_wires before
 step "extraction"
 figures "before"
 
-# LEAF TIMING OF RELEASE 1.0
-# A new flop on a leaf loads its driver, so the leaf clocks every one of its
-# sinks later: paths launched at those sinks lose setup slack at ss, and paths
-# captured at them lose hold slack at ff. For each leaf of registers this
-# records, on release 1.0's extraction, its largest clock-pin slew at ss, the
-# worst setup slack of the paths launched at its sinks and the worst hold
-# slack of the paths captured at them. The slack of every register and macro
-# input is kept as well, to set the worst paths of the result beside it.
-proc pin_value {pin property} {
-  set value [get_property $pin $property]
-  if {![string is double -strict $value] || abs($value) > 1e6} { return 1e6 }
-  return $value
-}
-set leaf_timing [dict create]
-set base_slack [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set registers {}
-  set driven 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driven 1; continue }
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend registers [$iterm getInst]
-    }
-  }
-  if {!$driven || [llength $registers] == 0} continue
-  set slew 0.0
-  set launch 1e6
-  set capture 1e6
-  foreach inst $registers {
-    set clock_pin [get_pins "[$inst getName]/CLK"]
-    set slew [expr {max($slew, [pin_value $clock_pin slew_max_rise], [pin_value $clock_pin slew_max_fall])}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND CLOCK} || [$iterm getNet] eq "NULL"} continue
-      set name [[$iterm getMTerm] getName]
-      if {$name eq "CLK"} continue
-      set pin [get_pins "[$inst getName]/$name"]
-      if {[$iterm isOutputSignal]} {
-        set launch [expr {min($launch, [pin_value $pin slack_max])}]
-      } else {
-        set hold [pin_value $pin slack_min]
-        set capture [expr {min($capture, $hold)}]
-        dict set base_slack "[$inst getName]/$name" [list [pin_value $pin slack_max] $hold]
-      }
-    }
-  }
-  dict set leaf_timing [$net getName] [list $slew $launch $capture]
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[llength $pin] != 1} continue
-    dict set base_slack "[$inst getName]/[[$iterm getMTerm] getName]" \
-      [list [pin_value $pin slack_max] [pin_value $pin slack_min]]
-  }
-}
-puts "ECO: [dict size $leaf_timing] register leaves and [dict size $base_slack] input pins timed before the ECO"
-
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 remove_fillers
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -303,33 +243,6 @@ proc find_inst {name} {
   return $inst
 }
 
-# CRITICAL TWINS
-# A net of the new cones whose twin in release 1.0 lies on a path with little
-# setup slack is not taken from the database: the twin would gain a load and
-# be routed again, which slows the path. In the run at c3a9491 the new cones
-# loaded three nets of the generator's select logic on release 1.0's path
-# from request_onehot_3[0] to channel 10's next_stream[5] (an inverter of the
-# flop's output from 79 to 86 fF, a nand2_4 from 191 to 205 fF, an o221ai
-# from one load to two), which took 0.27 ns of its 0.36 ns at ss, the leaf's
-# two new flops 0.05 ns more. Such a net is built from the new netlist's own
-# cells instead, back to registers, ports, macros or twins with slack to
-# spare. The floor is the slack at ss, on release 1.0's extraction, of the
-# twin's driver pin.
-set reuse_floor 0.4
-set twin_slack [dict create]
-dict for {net source} $eco_nets {
-  if {[lindex $source 0] ne "logic"} continue
-  lassign $source kind instance pin old_net old_instance old_pin
-  if {$old_instance eq ""} continue
-  set twin [lookup_inst $old_instance]
-  if {$twin eq "NULL"} continue
-  set twin_pin [get_pins -quiet "[$twin getName]/$old_pin"]
-  if {[llength $twin_pin] != 1} continue
-  dict set twin_slack $old_instance/$old_pin [pin_value $twin_pin slack_max]
-}
-set critical_twins 0
-puts "ECO: [dict size $twin_slack] twins in the database, [llength [lmap v [dict values $twin_slack] {expr {$v < $reuse_floor ? 1 : [continue]}}]] under the reuse floor of $reuse_floor ns"
-
 set new_cells {}
 set reused 0
 set memo [dict create]
@@ -358,10 +271,7 @@ proc materialize {net} {
       set result "NULL"
       if {$old_instance ne ""} {
         set twin [lookup_inst $old_instance]
-        if {[dict exists $::twin_slack $old_instance/$old_pin]
-            && [dict get $::twin_slack $old_instance/$old_pin] < $::reuse_floor} {
-          incr ::critical_twins
-        } elseif {$twin ne "NULL" && [$twin findITerm $old_pin] ne "NULL"} {
+        if {$twin ne "NULL" && [$twin findITerm $old_pin] ne "NULL"} {
           set result [[$twin findITerm $old_pin] getNet]
           if {$result ne "NULL"} { incr reused }
         }
@@ -415,8 +325,7 @@ foreach entry $eco_added flop $added_flops {
 }
 global_connect
 puts "ECO: [llength $eco_targets] register pins rewired, [llength $added_flops] registers added,\
-  [llength $new_cells] cells created, $reused nets taken from the database,\
-  $critical_twins twins left alone for their slack"
+  [llength $new_cells] cells created, $reused nets taken from the database"
 
 # DEAD LOGIC
 # Each replaced net goes with the cells that drove only it, back to the
@@ -496,89 +405,6 @@ proc neighbours_centre {cell} {
   return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
-#
-# LEAF CHOICE
-# Each new flop hangs on a leaf of its own region's tree, among the leaves of
-# the registers that share its clock in the synthesized netlist, and is
-# chosen here, before placement, so that the flop can start beside the leaf.
-# A flop on a leaf clocks the leaf's sinks later by
-#   (a + b * gap) / driver size
-# per flop, where gap is the distance in um from the flop to the leaf's
-# nearest old sink; its clock-pin slew rises by the same form.
-# scripts/leaf_fit.py fitted a and b to the 27 leaves that took new flops in
-# the runs at ee00f1d and c3a9491 (runs/eco_insert.rst, Leaf choice), each
-# timed before and after on the kit's maximum and minimum extraction: a later
-# arrival at ss of 64 ps + 1.17 ps/um, at ff of 21 ps + 0.44 ps/um, and a
-# slew rise at ss of 58 ps + 2.25 ps/um, each over the driver's size, with
-# residuals of up to 29, 9 and 33 ps, and a slew rise at tt of 29 ps +
-# 1.14 ps/um (residual 16 ps). The ECO times only ss and ff, so the slew at
-# tt before the ECO is read from release 1.0's leaf table (LEAF_TT).
-# Of the leaves with a sink within 100 um of the centre of the flop's logic
-# (or the nearest such leaf, if farther), the flop takes the one that keeps
-# the most setup slack at ss on the paths launched at the leaf's sinks, up to
-# 0.5 ns, beyond which the leaf with the lowest slew wins. A leaf is left
-# out if its slew at tt is predicted over 144 ps (6 ps inside the 150 ps
-# limit) or the hold slack at ff of paths captured at its sinks under 0.03 ns.
-# The flop then starts up to 50 um from the centre of its logic towards the
-# leaf's nearest sink, which shortens the clock wire while the flop's own
-# nets grow by no more than 50 um.
-set leaf_fit {
-  late_ss {0.0640 0.00117}
-  early_ff {0.0206 0.00044}
-  slew_ss {0.0576 0.00225}
-  slew_tt {0.0293 0.00114}
-}
-# Release 1.0's clock-pin slew at tt of each leaf, from its leaf table.
-set leaf_tt [dict create]
-set table [open $::env(LEAF_TT)]
-gets $table header
-if {$header ne "leaf\tdriver\tcell\tsinks\tslew\tlate\tearly"} { utl::error FLW 104 "$::env(LEAF_TT) is not a leaf table." }
-while {[gets $table line] >= 0} {
-  lassign [split $line \t] leaf driver cell sinks slew
-  dict set leaf_tt $leaf $slew
-}
-close $table
-if {[dict size $leaf_tt] == 0} { utl::error FLW 105 "$::env(LEAF_TT) holds no leaf." }
-# A slower clock edge also slows the launching flop: at c3a9491 the sdfrtp_4
-# of request_onehot_3[0] went from 1.160 to 1.182 ns clock to output for its
-# clock slew from 0.202 to 0.233 ns at ss, 0.7 ns per ns of slew. The launch
-# side loses that on top of the later arrival.
-set clock_to_q_slew 0.7
-set slew_limit_tt 0.144
-set hold_floor 0.03
-set setup_target 0.08
-set setup_enough 0.5
-set move_limit 50.0
-set legal_allowance 5.0
-proc leaf_size {leaf} {
-  if {![regexp {_(\d+)$} [[[net_driver $leaf] getMaster] getName] -> size]} { return 1 }
-  return $size
-}
-proc leaf_shift {figure count gaps size} {
-  lassign [dict get $::leaf_fit $figure] a b
-  expr {($a * $count + $b * $gaps) / double($size)}
-}
-# The prediction for a leaf with count new flops whose gaps sum to gaps.
-proc leaf_prediction {leaf count gaps} {
-  global leaf_timing
-  lassign [dict get $leaf_timing [$leaf getName]] slew launch capture
-  set size [leaf_size $leaf]
-  set rise [leaf_shift slew_ss $count $gaps $size]
-  set late [expr {[leaf_shift late_ss $count $gaps $size] + $::clock_to_q_slew * $rise}]
-  set early [leaf_shift early_ff $count $gaps $size]
-  if {![dict exists $::leaf_tt [$leaf getName]]} { utl::error FLW 106 "Leaf [$leaf getName] is not in $::env(LEAF_TT)." }
-  set slew_tt [expr {[dict get $::leaf_tt [$leaf getName]] + [leaf_shift slew_tt $count $gaps $size]}]
-  dict create late $late early $early slew_tt $slew_tt \
-    launch $launch capture $capture setup [expr {$launch - $late}] hold [expr {$capture - $early}]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return "NULL"
-}
-set leaf_added [dict create]
-set flop_leaf [dict create]
 foreach entry $eco_added flop $added_flops {
   lassign $entry name master pins clock siblings anchors
   set xs {}
@@ -588,56 +414,9 @@ foreach entry $eco_added flop $added_flops {
     lappend xs $x
     lappend ys $y
   }
-  if {[llength $xs] == 0} { utl::error FLW 102 "New flop $name has no placed register in its logic." }
-  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-  set near [dict create]
-  foreach sibling $siblings {
-    set inst [lookup_inst $sibling]
-    if {$inst eq "NULL"} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || ![dict exists $leaf_timing [$leaf getName]]} continue
-    lassign [$inst getLocation] x y
-    set gap [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
-    if {![dict exists $near $leaf] || $gap < [lindex [dict get $near $leaf] 0]} { dict set near $leaf [list $gap $x $y] }
-  }
-  if {[dict size $near] == 0} { utl::error FLW 94 "No clock leaf found for $name." }
-  set reach [expr {max(100.0, [tcl::mathfunc::min {*}[lmap item [dict values $near] {lindex $item 0}]])}]
-  set best {}
-  dict for {leaf item} $near {
-    lassign $item gap x y
-    if {$gap > $reach} continue
-    set move [expr {min($gap, $move_limit)}]
-    set clock_gap [expr {$gap - $move + $legal_allowance}]
-    lassign [expr {[dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : {0 0.0}}] count gaps
-    set p [leaf_prediction $leaf [expr {$count + 1}] [expr {$gaps + $clock_gap}]]
-    set eligible [expr {[dict get $p slew_tt] <= $slew_limit_tt && [dict get $p hold] >= $hold_floor}]
-    set score [expr {min([dict get $p setup], $setup_enough)}]
-    puts [format "ECO: %s candidate %s (%s) %.1f um: later by %.1f ps at ss, %.1f ps at ff, tt slew %.1f ps,\
-      setup %.3f -> %.3f ns, hold %.3f -> %.3f ns%s" $name [$leaf getName] [[[net_driver $leaf] getMaster] getName] \
-      $gap [expr {1000 * [dict get $p late]}] [expr {1000 * [dict get $p early]}] [expr {1000 * [dict get $p slew_tt]}] \
-      [dict get $p launch] [dict get $p setup] [dict get $p capture] [dict get $p hold] [expr {$eligible ? "" : ", left out"}]]
-    set key [list $eligible $score [expr {-[dict get $p slew_tt]}]]
-    if {$best eq {} || [lindex $key 0] > [lindex $best 0 0]
-        || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] > [lindex $best 0 1] + 0.001)
-        || ([lindex $key 0] == [lindex $best 0 0] && abs([lindex $key 1] - [lindex $best 0 1]) <= 0.001
-            && [lindex $key 2] > [lindex $best 0 2])} {
-      set best [list $key $leaf $gap $x $y $move $clock_gap $p]
-    }
-  }
-  lassign $best key leaf gap x y move clock_gap p
-  if {![lindex $key 0] || [dict get $p setup] < $setup_target} {
-    utl::error FLW 103 "No leaf within reach of $name keeps the setup target, its hold and its slew limit:\
-      best [$leaf getName] setup [format %.3f [dict get $p setup]] ns."
-  }
-  set fx [expr {int($cx + ($x - $cx) * ($gap > 0 ? $move / $gap : 0))}]
-  set fy [expr {int($cy + ($y - $cy) * ($gap > 0 ? $move / $gap : 0))}]
-  $flop setLocation $fx $fy
+  if {[llength $xs] == 0} continue
+  $flop setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
   $flop setPlacementStatus PLACED
-  lassign [expr {[dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : {0 0.0}}] count gaps
-  dict set leaf_added $leaf [list [expr {$count + 1}] [expr {$gaps + $clock_gap}]]
-  dict set flop_leaf $flop $leaf
-  puts [format "ECO: %s takes leaf %s, %.1f um from its logic, starts %.1f um towards it" $name [$leaf getName] $gap $move]
 }
 set logic_cells [lmap cell $new_cells {
   if {[lsearch -exact $added_flops $cell] >= 0 && [$cell getPlacementStatus] ne "NONE"} continue
@@ -710,6 +489,12 @@ proc buffer_tree {net} {
   }
   return $nets
 }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
 set taps 0
 foreach cell $new_cells {
   foreach iterm [$cell getITerms] {
@@ -735,48 +520,58 @@ puts "ECO: $taps new inputs moved to a nearer buffer of their net's tree"
 step "taps"
 
 # CLOCKS
-# Each new flop goes on the leaf chosen before placement (LEAF CHOICE). With
-# the flops placed, the prediction is taken again from each flop's own gap to
-# its leaf's nearest old sink, for every flop on the leaf together, and
-# written to the log with release 1.0's slack on that leaf, to set beside the
-# result.
-set leaf_gaps [dict create]
-foreach flop $added_flops {
-  set leaf [dict get $flop_leaf $flop]
-  set gap 1e9
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal] || [lsearch -exact $added_flops [$iterm getInst]] >= 0} continue
-    set gap [expr {min($gap, [distance $flop [$iterm getInst]] / double($dbu))}]
+# Each added flop hangs on a leaf of its own region's tree, among the leaves
+# of the registers that share its clock in the synthesized netlist. A new
+# flop raises its leaf's slew by about (0.04 ns + 2.5 ps/um of distance to
+# the leaf's nearest sink) over the driver's size, as fitted to the run at
+# ee00f1d (a clkinv_2 leaf rose 0.03 to 0.14 ns at ss, a clkinv_4 leaf 0.01
+# to 0.05 ns, for flops 5 to 92 um away). Of the leaves with a sink within
+# 100 um, the flop takes the one whose slew at ss is predicted lowest with it,
+# counting the flops already added. The nearest leaf took a clkinv_2 leaf to
+# 182 ps at tt with four new flops in the first run, and one flop each on the
+# nearest free leaves still took a clkinv_2 leaf to 172 ps.
+proc leaf_slew {leaf} {
+  set driver [net_driver $leaf]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[$driver getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} { utl::error FLW 100 "No clock pin [$driver getName] in the timing graph." }
+      return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
   }
-  [$flop findITerm CLK] connect $leaf
-  dict lappend leaf_gaps $leaf $gap
-  dict set flop_gap $flop $gap
+  utl::error FLW 101 "Leaf [$leaf getName] has no driver."
 }
-set predicted_setup 1e6
-set predicted_hold 1e6
-dict for {leaf gaps} $leaf_gaps {
-  set p [leaf_prediction $leaf [llength $gaps] [tcl::mathop::+ {*}$gaps]]
-  set predicted_setup [expr {min($predicted_setup, [dict get $p setup])}]
-  set predicted_hold [expr {min($predicted_hold, [dict get $p hold])}]
-  dict set leaf_result $leaf $p
+proc leaf_size {leaf} {
+  if {![regexp {_(\d+)$} [[[net_driver $leaf] getMaster] getName] -> size]} { return 1 }
+  return $size
 }
+set leaf_added [dict create]
 foreach entry $eco_added flop $added_flops {
-  set name [lindex $entry 0]
-  set leaf [dict get $flop_leaf $flop]
-  set p [dict get $leaf_result $leaf]
-  puts [format "ECO prediction: %s on leaf %s (%s) with %d new, gap %.1f um: later by %.1f ps at ss and %.1f ps at ff,\
-    tt slew %.1f ps, launch setup %.3f -> %.3f ns at ss, capture hold %.3f -> %.3f ns at ff" \
-    $name [$leaf getName] [[[net_driver $leaf] getMaster] getName] [llength [dict get $leaf_gaps $leaf]] \
-    [dict get $flop_gap $flop] [expr {1000 * [dict get $p late]}] [expr {1000 * [dict get $p early]}] \
-    [expr {1000 * [dict get $p slew_tt]}] [dict get $p launch] [dict get $p setup] [dict get $p capture] [dict get $p hold]]
+  lassign $entry name master pins clock siblings anchors
+  set gaps [dict create]
+  foreach sibling $siblings {
+    set inst [lookup_inst $sibling]
+    if {$inst eq "NULL"} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} continue
+    set gap [expr {[distance $flop $inst] / double($dbu)}]
+    if {![dict exists $gaps $leaf] || $gap < [dict get $gaps $leaf]} { dict set gaps $leaf $gap }
+  }
+  if {[dict size $gaps] == 0} { utl::error FLW 94 "No clock leaf found for $name." }
+  set reach [expr {max(100.0, [tcl::mathfunc::min {*}[dict values $gaps]])}]
+  set best {}
+  dict for {leaf gap} $gaps {
+    if {$gap > $reach} continue
+    set before [expr {[leaf_slew $leaf] + ([dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : 0.0)}]
+    set rise [expr {(0.04 + 0.0025 * $gap) / [leaf_size $leaf]}]
+    if {$best eq {} || $before + $rise < [lindex $best 0]} { set best [list [expr {$before + $rise}] $leaf $gap $rise] }
+  }
+  lassign $best predicted leaf gap rise
+  [$flop findITerm CLK] connect $leaf
+  dict set leaf_added $leaf [expr {$predicted - [leaf_slew $leaf]}]
+  puts "ECO: $name on leaf [$leaf getName] ([[[net_driver $leaf] getMaster] getName]), [format %.1f $gap] um, predicted slew [format %.3f $predicted] ns at ss"
 }
-puts [format "ECO prediction: on the leaves that took new flops, setup %.3f ns at ss and hold %.3f ns at ff" \
-  $predicted_setup $predicted_hold]
 step "clocks"
-if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "clocks"} {
-  puts "ECO: stopped after the clock step, as ECO_STOP_AFTER asks; nothing is written"
-  exit 0
-}
 
 # SCAN
 # Each added flop joins the chain of its clock port whose flop lies nearest,
@@ -1262,38 +1057,6 @@ for {set pass 2} {$pass <= 3 && [misses] > 0} {incr pass} {
   global_route -end_incremental
   finish_route "pass $pass"
 }
-
-# WORST PATHS
-# The ten worst setup paths at ss and hold paths at ff of the result, each
-# with its endpoint's slack before the ECO and the new flops on its launching
-# and capturing leaves, to tell which of them the ECO moved.
-proc path_leaf {pin} {
-  global leaf_gaps
-  set cells [get_cells -quiet -of_objects $pin]
-  if {[llength $cells] != 1} { return "port" }
-  set inst [sta::sta_to_db_inst $cells]
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "[$inst getName] (no clock pin)" }
-  set leaf [$clock getNet]
-  set added [expr {[dict exists $leaf_gaps $leaf] ? [llength [dict get $leaf_gaps $leaf]] : 0}]
-  return "[$leaf getName] (+$added new)"
-}
-proc worst_paths {kind} {
-  global base_slack
-  set delay [expr {$kind eq "setup" ? "max" : "min"}]
-  set index [expr {$kind eq "setup" ? 0 : 1}]
-  set paths [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-  foreach path [lrange $paths 0 9] {
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    set end_name [get_full_name $end]
-    set before [expr {[dict exists $base_slack $end_name] ? [format %.3f [lindex [dict get $base_slack $end_name] $index]] : "none"}]
-    puts [format "ECO worst %s: %.3f ns (before %s) from %s to %s; launch leaf %s, capture leaf %s" \
-      $kind [get_property $path slack] $before [get_full_name $start] $end_name [path_leaf $start] [path_leaf $end]]
-  }
-}
-worst_paths setup
-worst_paths hold
 
 # RESULT
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

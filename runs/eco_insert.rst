@@ -266,16 +266,276 @@ The own checks on release 1.1's database all passed: the floorplan check with th
      - +0.042 ns, missed
 
 
+Where the kept slack went at c3a9491
+------------------------------------
+
+Before this attempt, the run at ``c3a9491`` was made again on this machine from release 1.0's final database (the same SHA-256 as before), and so was the run at ``ee00f1d``; both ended as recorded (+0.04 and +0.07 ns after their last pass).
+The worst path of ``c3a9491``, from ``request_onehot_3[0]`` to channel 10's ``next_stream[5]``, was timed on release 1.0's database and on the ECO's result with the ECO's own extraction at ss, stage by stage. It lost 0.311 ns, from +0.355 ns to +0.042 ns (the path's own slack before the ECO; release 1.0's worst path is another):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before, after
+     - delay (ns)
+     - why
+   * - ``clock_tree_generator_1_1_1_0_0`` (clkinv_4, the launching leaf)
+     - 14 to 16 loads, 65 to 75 fF
+     - 0.221 to 0.244
+     - two new flops on the leaf
+   * - ``request_onehot_3[0]`` (sdfrtp_4), clock to output
+     - clock slew 0.202 to 0.233 ns
+     - 1.160 to 1.182
+     - the slower clock edge
+   * - ``_36587_`` (clkinvlp_4), the flop's inverted output
+     - 79 to 86 fF
+     - 0.855 to 0.913
+     - a new load, and the net routed again
+   * - ``_36619_`` (o221ai_1)
+     - 1 to 2 loads, 3 to 6 fF
+     - 0.192 to 0.227
+     - a new load
+   * - ``_39274_`` (nand2_4)
+     - 16 to 17 loads, 191 to 205 fF
+     - 0.849 to 0.897
+     - a new load, and the net routed again
+   * - the stages after each of these, from the slower slews
+     -
+     - +0.11 in all
+     -
+
+So the leaf's two flops cost about 0.045 ns, and the new loads on three nets of the select logic, which the cones had taken from release 1.0 as twins of their own nets, cost about 0.27 ns.
+The cause named before this attempt (the new flops on the launching leaf) was only the smaller part.
+
+The leaf figures
+----------------
+
+``scripts/clock_leaves.tcl`` writes, for one database at one corner with the kit's extraction (maximum at ss, nominal at tt, minimum at ff, each corner in a run of its own, ``make leaf-tables``), every register leaf with its driver, its sinks, its largest clock-pin slew and the latest and earliest arrival at each sink.
+It was run on release 1.0's final database and on the results of the runs at ``ee00f1d`` and ``c3a9491``, and on each its largest clock-pin slew at tt matches sign-off's (142.8, 171.9 and 143.2 ps).
+Its first version read no extraction into the timer (the extraction reaches it only through a SPEF), and gave arrivals of about 2.17 ns where the path reports gave 2.96 ns; that was seen by setting one leaf beside the path report, and the tables were made again.
+``scripts/leaf_fit.py`` fits, over the 27 leaves that took new flops in the two runs, each figure's shift per new flop as (a + b x gap) / driver size, the gap being the distance from the new flop to the leaf's nearest old sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a (ps)
+     - b (ps/um)
+     - worst residual (ps)
+     - leaves with no new flop: largest shift (ps)
+   * - latest arrival at ss
+     - 64.0
+     - 1.17
+     - 28.8
+     - 27.6
+   * - clock-pin slew at ss
+     - 57.6
+     - 2.25
+     - 33.4
+     - 10.8
+   * - clock-pin slew at tt
+     - 29.3
+     - 1.14
+     - 15.7
+     - 5.6
+   * - earliest arrival at ff
+     - 20.6
+     - 0.44
+     - 9.2
+     - 7.0
+
+A clkinv_4 leaf so clocks its sinks about 16 ps later at ss for a new flop beside it and 31 ps later for one 50 um away, and its launching flops answer 0.7 ps later for each ps of slew (the sdfrtp_4 above).
+Leaves that took no new flop moved by up to 27.6 ps at ss as well: those are the clock nets that the router took up on its own (Rerouted nets, below).
+
+The fourth attempt, at 071b88b
+------------------------------
+
+Two changes to ``flow/eco_insert.tcl``, each at one of the two causes above, were run once by ``make insert`` at ``071b88b`` (8 threads, 37 minutes) on release 1.0's final database:
+
+- Critical twins: a net of the new cones was no longer taken from release 1.0 where the twin's driver pin had less than 0.4 ns of setup slack at ss on release 1.0's extraction; the ECO built it from the new netlist's own cells instead, back to registers, ports, macros or twins with slack to spare. 42 of the 198 twins in the database were left alone.
+- Leaf choice by prediction: before placement, each new flop took, of the leaves within 100 um of the centre of its logic, the one that kept the most setup slack at ss on the paths launched at its sinks (up to 0.5 ns, then the lowest slew), leaving out any leaf predicted over 144 ps at tt or under 0.03 ns of hold at ff on the paths captured at its sinks, with the fit above and release 1.0's clock-pin slew at tt from its leaf table. The flop then started up to 50 um towards that leaf's nearest sink.
+
+The prediction, written to the ECO's log before the run and set beside the leaf tables of its result (the shift at ss includes the launching flops' slower answer, 0.7 x the slew rise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - new flop
+     - leaf (new flops)
+     - gap (um)
+     - later at ss, predicted / result (ps)
+     - earlier hold at ff, predicted / result (ps)
+     - slew at tt, predicted / result (ps)
+     - launch setup kept, predicted (ns)
+   * - ``beat_insert_4``
+     - ``1_0_0_1_2`` (2)
+     - 31.1
+     - 83.2 / 56.3
+     - 15.3 / 11.1
+     - 133.5 / 125.1
+     - 1.086
+   * - channel 0 flag
+     - ``1_2_0_0_1`` (2)
+     - 32.0
+     - 83.9 / 42.1
+     - 15.4 / 8.2
+     - 136.8 / 124.9
+     - 1.796
+   * - channel 1 flag
+     - ``1_1_0_0_1`` (1)
+     - 29.2
+     - 46.1 / 57.4
+     - 8.4 / 10.8
+     - 123.3 / 123.1
+     - 0.562
+   * - channel 2 flag
+     - ``1_1_1_0_1`` (2)
+     - 6.8
+     - 63.7 / 40.2
+     - 12.2 / 8.4
+     - 138.1 / 131.1
+     - 1.695
+   * - channel 3 flag
+     - ``1_2_0_1_0`` (1)
+     - 48.7
+     - 59.5 / 48.9
+     - 10.5 / 9.0
+     - 129.0 / 127.2
+     - 1.567
+   * - channel 4 flag
+     - ``1_0_0_1_2`` (2)
+     - 14.2
+     - 83.2 / 56.3
+     - 15.3 / 11.1
+     - 133.5 / 125.1
+     - 1.086
+   * - channel 5 flag
+     - ``1_1_1_0_1`` (2)
+     - 10.0
+     - 63.7 / 40.2
+     - 12.2 / 8.4
+     - 138.1 / 131.1
+     - 1.695
+   * - channel 6 flag
+     - ``1_1_0_0_2`` (1)
+     - 7.8
+     - 31.4 / 54.2
+     - 6.0 / 10.2
+     - 140.4 / 145.1
+     - 1.245
+   * - channel 7 flag
+     - ``1_2_0_0_1`` (2)
+     - 14.2
+     - 83.9 / 42.1
+     - 15.4 / 8.2
+     - 136.8 / 124.9
+     - 1.796
+   * - channel 8 flag
+     - ``1_1_1_0_2`` (1)
+     - 44.4
+     - 56.6 / 72.0
+     - 10.0 / 13.3
+     - 143.0 / 147.2
+     - 2.988
+   * - channel 9 flag
+     - ``1_1_1_1_0`` (1)
+     - 54.9
+     - 63.7 / 45.8
+     - 11.2 / 7.7
+     - 141.5 / 135.1
+     - 3.648
+   * - channel 10 flag
+     - ``1_1_0_2_1`` (1)
+     - 11.4
+     - 67.8 / 73.5
+     - 12.8 / 13.6
+     - 129.2 / 129.8
+     - 1.998
+   * - channel 11 flag
+     - ``1_2_0_0_0`` (1)
+     - 51.4
+     - 122.7 / 108.7
+     - 21.6 / 18.5
+     - 126.9 / 125.6
+     - 1.860
+   * - ``out_insert_5``
+     - ``1_2_2_2_0`` (1)
+     - 5.0
+     - 29.5 / 16.4
+     - 5.7 / 3.7
+     - 89.5 / 85.8
+     - 4.215
+
+Leaves are named without their ``clock_tree_generator_`` prefix and ``_clock`` suffix.
+The prediction was high for most leaves and low by up to 23 ps for four, within the fit's residuals; the slew at tt came out within 8 ps of it, and the two leaves above the 144 ps margin stayed under the 150 ps limit (147.2 and 145.1 ps).
+On the leaves that took new flops, the prediction kept at least 0.562 ns of launch setup and 0.131 ns of hold; release 1.0's paths all kept their slack: the worst of them after the ECO is release 1.0's own worst, the frame-state path at +0.087 ns, and the path from ``request_onehot_3[0]`` to channel 10's ``next_stream[5]`` no longer appears among the ten worst.
+
+The ten worst setup paths at ss of the result were the two new paths below and eight of release 1.0's frame-state paths at +0.087 to +0.091 ns, which start and end on leaves with no new flop and read as in release 1.0. The ten worst hold paths at ff were release 1.0's: ``rx_clk``'s reset removal at +0.049 ns and the ring node's scan inputs from +0.064 ns, release 1.0's worst hold figures, none on a leaf with a new flop. So the ECO moved none of release 1.0's ten worst paths either way. (The log's column of each endpoint's slack before the ECO read "none" for most of them, because its lookup did not match the timer's escaped names; the figures were set beside release 1.0's recorded ones instead.)
+
+The ECO's own paths did not keep up. From its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at ss (ns)
+     - setup endpoints
+     - slew, load misses
+   * - placement estimates after repair
+     - -0.39
+     - 4
+     - 0, 0
+   * - first route
+     - -1.43
+     - 7
+     - 9, 3
+   * - pass 2
+     - -0.13
+     - 1
+     - 4, 1
+   * - pass 3
+     - -0.016
+     - 1
+     - 4, 1
+
+The worst setup paths of the result were all new: ``read_value[0]`` at -0.016 ns, through a read chain that the ECO now built from new cells where release 1.0's twins had less than 0.4 ns (they had that little because they led to the old ``read_value[0]``, which the ECO replaces), and channel 6's insertion flag at +0.059 ns, through a new copy of the select logic. The slew and load misses were on new cells that the timing repair had already resized, which the passes do not upsize again.
+The ECO also added 363 cells of the cones, 156 buffers in front of new loads, a scan-out buffer and 27 antenna diodes (547, against the target of at most 520), and changed 751 nets before the router's own.
+So the fourth attempt kept release 1.0's slack as predicted, but the copies that kept it cost the new paths their own slack, slew, cell count and rerouted nets; the prediction covered only release 1.0's paths, not the paths of the new cones. It was not signed off, and ``flow/eco_insert.tcl`` went back to the version of the run of record (``c3a9491``); the attempt stays in the history at ``071b88b``.
+What it shows is the limit: the new cones read the generator's select logic, whose paths have about 0.3 ns of slack, and whether they load its nets or copy them, one of the two sets of paths ends within 0.08 ns. Meeting the target needs a select stage with more slack, which means changing release 1.0's cells, or the RTL of the insertion; neither is allowed to this ECO.
+
+Rerouted nets
+-------------
+
+``scripts/reroute_split.py`` compared the DEF of release 1.0's final database with that of the run of record's ECO (``c3a9491``, run again on this machine with the same result).
+It counts 827 nets whose wire changed or that are new, and 32 nets removed with the replaced logic; sign-off's ``nets_rerouted`` figure of the run of record is 855, by its own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - why the net was routed again
+     - nets
+   * - the ECO changed its pins: new nets, and old nets that gained or lost a pin (new loads, inputs moved to a nearer buffer of a tree, buffers put in front of new loads, scan links)
+     - 560
+   * - same pins, but a cell on it created, moved or resized by the ECO
+     - 0
+   * - same pins and cells: the router took it up on its own
+     - 267 (30 clock nets, 237 signal nets)
+
+No net kept its pins while a cell on it changed, since the ECO moves and resizes only its own cells, whose nets are new.
+The 30 clock nets that the router took up on its own are those of its non-default-rule spacing (The rx_clk port, above): ``rx_clk`` and ``rx_clk_regs`` with ``clknet_0_rx_clk_regs`` and ``clknet_1_0__leaf_rx_clk``, ``clknet_0_ring_clk``, the five FIFO entry clocks with ten of their tree nets, and ten nets of the generator, checker and configuration trees, three of them delay-cell nets.
+Their sinks moved, on the leaf tables of both databases: ``clock_tree_config_2_2_2_0_0_clock`` by +17.8 ps at ss and +4.1 ps at ff, ``clock_tree_generator_1_1_0_2_0_clock`` by +12.0 and +2.6 ps, the other leaves by -5.8 to +5.7 ps at ss, and the FIFO entry clocks' leaves and ``rx_clk``'s leaf 3 to 6 ps earlier.
+The clock report's figures did not move at their precision (``core_clk`` 3.18 ns and 0.44 ns, ``rx_clk`` 2.56 ns and 0.22 ns at ss in both releases), and sign-off times the routed result, so these shifts are inside release 1.1's signed figures; against release 1.0's, they are arrival changes on nets that the ECO did not change.
+Holding those nets' wires in the incremental route is not a small change: the detailed router takes them up because of its own reading of the rule's spacing, which sign-off's DRC passes, and it has no setting that keeps a net's wire while it reroutes its neighbours. It is listed with ``rx_clk``'s port in the integration notes' open items.
+
 What is open and why
 --------------------
 
-The ECO's own target of keeping +0.08 ns of release 1.0's +0.087 ns setup slack at ss is missed, at +0.042 ns.
-Setup itself is met, and the worst path is release 1.0's, from ``request_onehot_3[0]`` to channel 10's ``next_stream[5]``.
-Its launching leaf, ``clock_tree_generator_1_1_1_0_0``, is among the few clkinv_4 leaves near the insertion flags with slew to spare, and took two new flops in this run (one at ``ee00f1d``, +0.072 ns), so its flops are clocked later.
-Three attempts were made: the run at ``63bbc49`` (-0.245 ns, new cones unrepaired), the run at ``ee00f1d`` (+0.072 ns, clock-pin slew missed) and this run (+0.042 ns, every other figure met).
-What limits it is that the new flops must go on leaves of the generator's region, and those leaves both launch the select logic's critical paths and are near their slew limit.
-A leaf choice that also weighs the setup slack of paths launched from the leaf's sinks would be the next attempt.
-The miss stands in ``signoff/pending``, and the release run was not made, since a release run allows no open item.
+The ECO's own target of keeping +0.08 ns of release 1.0's +0.087 ns setup slack at ss is missed. The best figure is the run of record's, +0.042 ns, which ``make signoff`` builds.
+Setup itself is met, and the worst path of the run of record is release 1.0's, from ``request_onehot_3[0]`` to channel 10's ``next_stream[5]``, which lost 0.27 ns to new loads on three nets of the generator's select logic and 0.045 ns to two new flops on its launching leaf (Where the kept slack went at c3a9491).
+Four attempts were made: the run at ``63bbc49`` (-0.245 ns, new cones unrepaired), the run at ``ee00f1d`` (+0.072 ns, clock-pin slew missed), the run of record at ``c3a9491`` (+0.042 ns, every other figure met) and the run at ``071b88b`` (release 1.0's paths kept at +0.087 ns as predicted, but the new cones' own paths at -0.016 ns, with slew misses and 547 cells added).
+What limits it is that the new cones read the generator's select logic, whose paths have about 0.3 ns of slack: taking its nets loads them, and copying them gives the new paths no more slack than the old ones have. Neither release 1.0's cells nor the RTL may change in this ECO.
+A fifth attempt was not run. Keeping the read chain's twins (their slack counted only on paths that remain) and putting each flag on a leaf clocked later could lift the new paths, but the copies of the select logic alone took the fourth attempt past two more of the ECO's targets (547 cells added against 520, and 751 nets changed before the router's own 267 against 880 rerouted), so a run that met the slack target would miss those.
+The miss stands in ``signoff/pending``, and release 1.1 is not released, since a release run allows no open item.
 
 The whole run from a clean checkout
 -----------------------------------
@@ -283,5 +543,6 @@ The whole run from a clean checkout
 ``make signoff`` on a clean checkout of ``d88bd93`` (a new machine, empty build folder, 8 threads, 149 minutes) rebuilt release 1.0 from its RTL, signed it off, built release 1.1's ECO on its final database and signed that off, and ran every own check on both final databases, each bad case failing (runs/signoff_result.rst).
 ``signoff run signoff/wadebridge_bert.toml`` ended ``SIGNOFF PASS wadebridge_bert: 29 passed``, and ``signoff run signoff/wadebridge_bert_insert.toml`` ended ``SIGNOFF OPEN wadebridge_bert_insert (not signed off): 30 passed; open: goals``.
 Both runs recorded the same figures as before: runs/signoff.csv came out unchanged, with setup +0.042 ns at ss, hold +0.049 ns at ff and 143.2 ps of clock-pin slew at tt for release 1.1.
-The ECO's figures against its targets are those of the table above; the open item is the same kept-slack target, now with its three attempts behind it.
-The fourth attempt named above, a leaf choice that weighs the setup slack of paths launched from the leaf's sinks, was not run.
+The ECO's figures against its targets are those of the table above; the open item is the same kept-slack target.
+``signoff run signoff/wadebridge_bert_insert.toml --release`` was then started on that checkout's layout. It exited with status 1, as a release run must while an item is open; its report stayed on a machine that has since been replaced, and was not recorded.
+The leaf choice that weighs the setup slack of paths launched from each leaf's sinks was run later, with the fix of the larger cause, as the fourth attempt (The fourth attempt, at 071b88b).

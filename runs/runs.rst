@@ -400,3 +400,33 @@ Columns that a run did not reach are empty.
      - 0
      - 46.0%
      - ``eco_insert.rst``, ``signoff_result.rst``
+   * - ``make gds`` and ``make eco`` from an empty build folder on a new machine, 8 threads, 80 minutes: release 1.0's final database identical to that of ``d88bd93`` (the same SHA-256)
+     - ``8dda645``
+     - GDS, ECO
+     - +0.087
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45.9%
+     - ``eco_insert.rst``
+   * - release 1.1's ECO of ``ee00f1d`` and of ``c3a9491`` run again on that database, 8 threads each, for the leaf figures: +0.07 and +0.04 ns after their last pass, as recorded
+     - ``ee00f1d``, ``c3a9491``
+     - ECO
+     - +0.04
+     - 0
+     - +0.05
+     - 0
+     - 0
+     -
+     - ``eco_insert.rst``
+   * - ``make insert``, 8 threads, 37 minutes: fourth attempt at the kept-slack target (critical twins copied, leaves chosen by predicted slack); release 1.0's paths kept +0.087 ns, new paths -0.016 ns, 4 slew and 1 load misses on new cells; not signed off, not taken
+     - ``071b88b``
+     - ECO
+     - -0.016
+     - -0.016
+     - +0.05
+     - 0
+     - 0
+     -
+     - ``eco_insert.rst``

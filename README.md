@@ -10,11 +10,11 @@ The block is built flat in sky130hd at 10.24 ns (``core_clk``), with nine 256x32
 The picture shows release 1.1's final layout (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
 It is drawn by ``make picture FINAL_ODB=build/flow/results/sky130hd/wadebridge_bert/insert/6_final.odb``.
 
-**Status: release 1.0 signed off (SIGNOFF PASS). Release 1.1, release 1.0 with the transmit error insertion ECO, meets every limit of the specification and passes every own check, and ends SIGNOFF OPEN on one of the ECO's own targets: it keeps +0.042 ns of release 1.0's setup slack at ss against the +0.08 ns set before the run. It is not released.**
+**Status: release 1.0 signed off (SIGNOFF PASS). Release 1.1, release 1.0 with the transmit error insertion ECO, meets every limit of the specification and passes every own check, and ends SIGNOFF OPEN on one of the ECO's own targets: it keeps +0.042 ns of release 1.0's setup slack at ss against the +0.08 ns set before the run. It is not released: a fourth attempt found the cause (new loads on the generator's select logic, not only the new flops on its clock leaves) and kept release 1.0's slack, but left the new logic's own paths at -0.016 ns (runs/eco_insert.rst, What is open and why).**
 
 - ``make signoff`` from a clean checkout of ``d88bd93`` (8 threads, 149 minutes) rebuilt both releases and ended with every step passed: ``signoff run signoff/wadebridge_bert.toml`` ``SIGNOFF PASS wadebridge_bert: 29 passed``, ``signoff run signoff/wadebridge_bert_insert.toml`` ``SIGNOFF OPEN: 30 passed; open: goals``, and every own check passed on both final databases with its bad case failing (runs/signoff_result.rst). Every recorded figure equals that of the runs before (runs/signoff.csv is unchanged).
-- ``signoff run signoff/wadebridge_bert_insert.toml --release`` on that checkout's layout: see runs/eco_insert.rst (The release run).
-- Before that, release 1.0 was rebuilt from a clean checkout by ``make signoff`` at ``510f7df``, and its final database came out identical to that of ``64130cf`` (the same SHA-256). Release 1.1's part was run alone by ``make signoff-insert`` at ``63bbc49`` (setup -0.245 ns, slew, load, clock slew and chain balance missed), at ``ee00f1d`` (clock slew 172 ps missed) and at ``c3a9491`` (the figures above), the three attempts at the kept-slack target (runs/eco_insert.rst).
+- ``signoff run signoff/wadebridge_bert_insert.toml --release`` on that checkout's layout exited with status 1, as it must with an open item; its report was not kept (runs/eco_insert.rst, The whole run from a clean checkout).
+- Release 1.0 was rebuilt again from an empty build folder at ``8dda645`` on a new machine, and its final database came out identical (the same SHA-256) to those of ``d88bd93``, ``510f7df`` and ``64130cf``. Release 1.1's part was run by ``make signoff-insert`` at ``63bbc49`` (setup -0.245 ns, slew, load, clock slew and chain balance missed), at ``ee00f1d`` (clock slew 172 ps missed) and at ``c3a9491`` (the figures above), and its ECO alone by ``make insert`` at ``071b88b`` (runs/eco_insert.rst, The fourth attempt, at 071b88b), the four attempts at the kept-slack target.
 
 ## Targets
 
@@ -57,7 +57,7 @@ Release 1.1's own targets for its ECO were set from its trials before the run of
 | cells of release 1.0 resized | 0 | 0 |
 | cells of release 1.0 moved | 0 | 0 |
 | nets routed again | at most 880 | 855 |
-| setup slack kept at ss | at least +0.08 ns | +0.042 ns, missed (pending): release 1.0's worst path launches from a generator leaf that took two of the new flops |
+| setup slack kept at ss | at least +0.08 ns | +0.042 ns, missed (pending): release 1.0's worst path lost 0.27 ns to new loads on three nets of the generator's select logic and 0.045 ns to two new flops on its launching leaf |
 
 ## Hand-off views
 
@@ -81,7 +81,7 @@ Release 1.1's own targets for its ECO were set from its trials before the run of
 
 | release | content | build | status |
 |---|---|---|---|
-| 1.1 | release 1.0 with the ECO of ``TX_INSERT`` and ``ID`` 0x57420101 (``eco/``, runs/eco_insert.rst) | ``make insert``, views by ``make views-insert`` | SIGNOFF OPEN at ``d88bd93`` (whole ``make signoff``, clean checkout): the ECO's kept-slack target, in ``signoff/pending``; not released |
+| 1.1 | release 1.0 with the ECO of ``TX_INSERT`` and ``ID`` 0x57420101 (``eco/``, runs/eco_insert.rst) | ``make insert``, views by ``make views-insert`` | SIGNOFF OPEN at ``d88bd93`` (whole ``make signoff``, clean checkout): the ECO's kept-slack target, in ``signoff/pending``, missed after four attempts; not released |
 | 1.0 | the RTL frozen at ``f462a80``, layout of ``64130cf`` | ``make eco``, views by ``make views`` | signed off, tag ``release-1.0`` |
 
 Both are built from one checkout. ``make signoff`` builds release 1.0's layout and its closure ECO, signs it off with ``signoff/wadebridge_bert.toml``, then builds release 1.1's ECO from that final database and signs it off with ``signoff/wadebridge_bert_insert.toml``, and runs every own check on both final databases.
@@ -105,7 +105,7 @@ No sign-off item is disputed as a fault of the command.
 make ci
 ```
 
-This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
+This runs the document pointer check and its bad case, ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
 ``make ci`` also runs release 1.1's lock, design and bench checks (``make bench-insert``).
 ``.ci/run`` passed on a clean clone of ``02856d3`` with an empty ``HOME``, in 33 minutes on 12 threads, and before that on ``873b3e1`` in 42 minutes on 6 threads beside a sign-off run.
 
@@ -123,6 +123,8 @@ This runs ``signoff run --only lock,design,bench,coverage,mutants``, the flow th
 | ``make check-floorplan`` | holds the placed database to the floorplan and scan targets |
 | ``make four-state``, ``make scan-flush``, ``make clock-report``, ``make idle-power`` | the own checks, each with a ``-case`` target that must fail on a bad input |
 | ``make bench`` | the testbench under ``signoff`` |
+| ``make check-pointers`` | every pointer from the README and the documents to a section of a project document names a section that is there; ``make check-pointers-case`` must fail on a bad page |
+| ``make leaf-tables``, ``make reroute-split`` | each clock leaf's slew and arrivals on one database at ss, tt and ff (``scripts/clock_leaves.tcl``, fitted by ``scripts/leaf_fit.py``), and release 1.1's rerouted nets split by why (``scripts/reroute_split.py``) |
 | ``make model`` | the Murphi models, outside CI |
 | ``make picture`` | ``doc/layout.png`` from the final layout |
 

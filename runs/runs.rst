@@ -430,3 +430,23 @@ Columns that a run did not reach are empty.
      - 0
      -
      - ``eco_insert.rst``
+   * - ``.ci/run`` on a clean clone with an empty ``HOME``, 6 threads beside ``make signoff``, 25 minutes
+     - ``36b5162``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make signoff`` in the clean checkout whose build folder holds release 1.0's stages from ``8dda645`` (the same inputs), 8 threads, 94 minutes: release 1.0 SIGNOFF PASS (29 passed), release 1.1 SIGNOFF OPEN (30 passed, open only the ECO's kept-slack goal), every own check passed on both; both final databases identical to those of ``d88bd93`` (the same SHA-256), every recorded figure as before
+     - ``36b5162``
+     - sign-off
+     - +0.042 (1.1), +0.087 (1.0)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 46.0%
+     - ``eco_insert.rst``, ``signoff_result.rst``

@@ -14,6 +14,7 @@ It is drawn by ``make picture FINAL_ODB=build/flow/results/sky130hd/wadebridge_b
 
 - ``make signoff`` from a clean checkout of ``d88bd93`` (8 threads, 149 minutes) rebuilt both releases and ended with every step passed: ``signoff run signoff/wadebridge_bert.toml`` ``SIGNOFF PASS wadebridge_bert: 29 passed``, ``signoff run signoff/wadebridge_bert_insert.toml`` ``SIGNOFF OPEN: 30 passed; open: goals``, and every own check passed on both final databases with its bad case failing (runs/signoff_result.rst). Every recorded figure equals that of the runs before (runs/signoff.csv is unchanged).
 - ``signoff run signoff/wadebridge_bert_insert.toml --release`` on that checkout's layout exited with status 1, as it must with an open item; its report was not kept (runs/eco_insert.rst, The whole run from a clean checkout).
+- ``make signoff`` at ``36b5162`` (the flow of the run of record, with the fourth attempt's records; release 1.0's stages reused from the build at ``8dda645`` in the same checkout, 94 minutes) ended the same way: SIGNOFF PASS for release 1.0, SIGNOFF OPEN on the kept-slack goal alone for release 1.1, every own check passed on both, and both final databases identical to those of ``d88bd93``.
 - Release 1.0 was rebuilt again from an empty build folder at ``8dda645`` on a new machine, and its final database came out identical (the same SHA-256) to those of ``d88bd93``, ``510f7df`` and ``64130cf``. Release 1.1's part was run by ``make signoff-insert`` at ``63bbc49`` (setup -0.245 ns, slew, load, clock slew and chain balance missed), at ``ee00f1d`` (clock slew 172 ps missed) and at ``c3a9491`` (the figures above), and its ECO alone by ``make insert`` at ``071b88b`` (runs/eco_insert.rst, The fourth attempt, at 071b88b), the four attempts at the kept-slack target.
 
 ## Targets
@@ -107,7 +108,7 @@ make ci
 
 This runs the document pointer check and its bad case, ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
 ``make ci`` also runs release 1.1's lock, design and bench checks (``make bench-insert``).
-``.ci/run`` passed on a clean clone of ``02856d3`` with an empty ``HOME``, in 33 minutes on 12 threads, and before that on ``873b3e1`` in 42 minutes on 6 threads beside a sign-off run.
+``.ci/run`` passed on a clean clone of ``36b5162`` with an empty ``HOME``, in 25 minutes on 6 threads beside a sign-off run, and before that on ``02856d3`` in 33 minutes on 12 threads.
 
 ## Build
 

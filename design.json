@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=idle",
       "+test=rotation",
-      "+test=relock"
+      "+test=relock",
+      "+test=insert"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,10 +31,12 @@ module config_registers #(
     output reg                    clearing,
     output reg  [7:0]             clear_address,
     output reg                    ready,
-    output wire                   config_busy
+    output wire                   config_busy,
+    input  wire [CHANNELS-1:0]    insert_pending,
+    output wire [CHANNELS-1:0]    insert_request
 );
 
-    localparam [31:0] BLOCK_ID = 32'h5742_0100;
+    localparam [31:0] BLOCK_ID = 32'h5742_0101;
 
     localparam [3:0] COMMAND_WRITE = 4'd1;
     localparam [3:0] COMMAND_READ = 4'd2;
@@ -63,6 +65,7 @@ module config_registers #(
     wire is_rx_control = (address_page == 4'h1) && channel_hit;
     wire is_tx_control = (address_page == 4'h2) && channel_hit;
     wire is_tx_length = (address_page == 4'h3) && channel_hit;
+    wire is_tx_insert = (address_page == 4'h4) && channel_hit;
 
     wire [2:0] event_index = command_address[2:0] - 3'd4;
 
@@ -108,6 +111,9 @@ module config_registers #(
                 end
             end
 
+            // An insertion asked for on a disabled channel is dropped here.
+            assign insert_request[c] = write_now && selected && is_tx_insert && command_write_data[0] && tx_enable;
+
             assign rx_enable[c] = rx_check;
             assign tx_control[c*24 +: 24] = {tx_last, tx_first, 6'd0, tx_random, tx_enable};
             assign tx_length[c*30 +: 30] = {length_max, 2'd0, length_min};
@@ -131,6 +137,18 @@ module config_registers #(
             end
         end
     end
+
+    // The pending insertions are ORed in beside the channel multiplexer, whose chain of priority stages
+    // already takes most of the cycle at ss, rather than adding twelve stages to it.
+    reg insert_value;
+
+    always @(*) begin
+        insert_value = 1'b0;
+        for (i = 0; i < CHANNELS; i = i + 1)
+            insert_value = insert_value | ((address_index == i[7:0]) && insert_pending[i]);
+    end
+
+    wire insert_read = (address_page == 4'h4) && insert_value;
 
     // COMMAND EXECUTION
     always @(posedge clock or negedge reset_n) begin
@@ -202,7 +220,7 @@ module config_registers #(
                     else if (is_threshold)
                         read_value <= {16'd0, threshold};
                     else
-                        read_value <= channel_value;
+                        read_value <= channel_value | {31'd0, insert_read};
                     status_read <= is_status;
                     state <= STATE_READ_CAPTURE;
                 end

@@ -11,6 +11,7 @@ module generator #(
     input  wire [CHANNELS*30-1:0] tx_length,
     input  wire                   clearing,
     input  wire [7:0]             clear_address,
+    input  wire [CHANNELS-1:0]    insert_request,
     input  wire [31:0]            sequence_read_data,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]            prbs_read_data,   // bit 31 is written as zero and never read
@@ -21,6 +22,7 @@ module generator #(
     output reg  [4:0]             tx_chan,
     output reg  [5:0]             tx_bytes,
     output reg  [255:0]           tx_data,
+    output wire [CHANNELS-1:0]    insert_pending,
     output wire                   generator_busy,
     output wire                   sequence_write_enable,
     output wire [7:0]             sequence_write_address,
@@ -253,6 +255,7 @@ module generator #(
             reg [30:0] next_state;
             reg [31:0] frame_number;    // sequence number that follows the current frame
             reg [30:0] frame_state;     // PRBS state at the next beat
+            reg        insert_flag;     // one inverted payload bit asked for
 
             wire select_hit = request_onehot_3[c];
             wire engine_hit = engine_issue && engine_onehot[c];
@@ -262,6 +265,7 @@ module generator #(
             assign drop_bus[c] = (fetch_state == FETCH_READY) && !frame_open && !channel_enable[c];
             assign fetch_needed[c] = (fetch_state == FETCH_EMPTY) && !frame_open && channel_enable[c];
             assign frame_open_bus[c] = frame_open;
+            assign insert_pending[c] = insert_flag;
             assign next_stream_bus[c*8 +: 8] = next_stream;
 
             assign control_bus[c*CONTROL_WIDTH +: CONTROL_WIDTH] = {
@@ -310,6 +314,14 @@ module generator #(
                     else if (drop_bus[c])
                         fetch_state <= FETCH_EMPTY;
                 end
+            end
+
+            // A new request wins over the beat that uses the old one, and a disabled channel drops both.
+            always @(posedge clock or negedge reset_n) begin
+                if (!reset_n)
+                    insert_flag <= 1'b0;
+                else
+                    insert_flag <= channel_enable[c] && (insert_request[c] || (insert_flag && !(select_hit && (select_start || select_continue))));
             end
 
             always @(posedge clock) begin
@@ -564,8 +576,10 @@ module generator #(
     reg         source_fresh_4;
     reg         source_next_4;
     reg  [DATA_WIDTH-1:0] beat_data_4;
+    reg         beat_insert_4;
 
     wire stream_continues = select_continue || (select_start && selected_next_same);
+    wire selected_insert = |(request_onehot_3 & insert_pending) && selected_enable;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -590,6 +604,7 @@ module generator #(
         source_fresh_4 <= select_start && !selected_next_same && landing_now;
         source_next_4 <= select_start && !selected_next_same && !landing_now;
         beat_data_4 <= selected_data;
+        beat_insert_4 <= (select_start || select_continue) && selected_insert;
     end
 
     // LOOP STAGE
@@ -702,6 +717,7 @@ module generator #(
     reg  [7:0]  out_stream_5;
     reg  [31:0] out_number_5;
     reg  [13:0] out_length_5;
+    reg         out_insert_5;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
@@ -719,6 +735,7 @@ module generator #(
         out_stream_5 <= beat_stream_4;
         out_number_5 <= number_in;
         out_length_5 <= beat_last_index_4 + 14'd1;
+        out_insert_5 <= beat_insert_4;
     end
 
     // Header fields go most significant byte first.
@@ -758,8 +775,11 @@ module generator #(
         end
     end
 
+    // The inverted bit is the first payload bit of the beat, and the stream's state never sees it.
+    wire [255:0] insert_mask = {191'd0, out_insert_5 && out_start_5, 63'd0, out_insert_5 && !out_start_5};
+
     always @(posedge clock) begin
-        tx_data <= assembled & byte_keep;
+        tx_data <= (assembled & byte_keep) ^ insert_mask;
     end
 
     // Everything that can still change a register keeps the generator clock running. A frame left open on a

@@ -402,6 +402,8 @@ module wadebridge_bert #(
     wire        generator_prbs_read_enable;
     wire [7:0]  generator_prbs_read_address;
     wire [31:0] generator_prbs_read_data;
+    wire [CHANNELS-1:0] insert_request;
+    wire [CHANNELS-1:0] insert_pending;
 
     generator #(
         .CHANNELS (CHANNELS)
@@ -415,6 +417,7 @@ module wadebridge_bert #(
         .tx_length              (tx_length),
         .clearing               (clearing),
         .clear_address          (clear_address),
+        .insert_request         (insert_request),
         .sequence_read_data     (generator_sequence_read_data),
         .prbs_read_data         (generator_prbs_read_data),
         .tx_valid               (tx_valid),
@@ -423,6 +426,7 @@ module wadebridge_bert #(
         .tx_chan                (tx_chan),
         .tx_bytes               (tx_bytes),
         .tx_data                (tx_data),
+        .insert_pending         (insert_pending),
         .generator_busy         (generator_busy),
         .sequence_write_enable  (generator_sequence_write_enable),
         .sequence_write_address (generator_sequence_write_address),
@@ -476,7 +480,9 @@ module wadebridge_bert #(
         .clearing           (clearing),
         .clear_address      (clear_address),
         .ready              (ready),
-        .config_busy        (config_busy)
+        .config_busy        (config_busy),
+        .insert_pending     (insert_pending),
+        .insert_request     (insert_request)
     );
 
     ring_node u_ring_node (

@@ -37,6 +37,12 @@ package bert_tb_pkg;
     logic [255:0] data;
   } beat_t;
 
+  localparam int WRITE_EDGE = 7;       // core edges from the ring edge that takes a TX_INSERT update to its effect
+
+  localparam int BEAT_START = 0;
+  localparam int BEAT_MIDDLE = 1;
+  localparam int BEAT_LAST = 2;
+
   typedef byte unsigned byte_queue_t[$];
   typedef beat_t beat_queue_t[$];
 
@@ -301,7 +307,10 @@ package bert_tb_pkg;
       stream = open_stream[chan];
       open[chan] = 0;
       count(stream, COUNTER_BIT_ERRORS, errors[chan]);
-      if (writes_back(open_class[chan]) && seed_count[chan] == 31) begin
+      // A frame that ends inside its seed has no state to store, so the stream's next frame relocks.
+      if (seed_count[chan] < 31) begin
+        relock_pending[stream] = 1;
+      end else if (writes_back(open_class[chan])) begin
         stored_state[stream] = state[chan];
         stored_valid[stream] = 1;
       end
@@ -408,10 +417,32 @@ package bert_tb_pkg;
     int maximum;
   } tx_config_t;
 
+  typedef struct {
+    int chan;
+    longint request_edge;
+    int stream;
+    logic [31:0] number;
+    int kind;
+  } insert_record_t;
+
   class transmit_model;
     int channels;
     logic [31:0] sequence_number[STREAMS];
     logic [30:0] state[STREAMS];
+
+    // A TX_INSERT write of 1 in flight sets its channel's pending bit at its edge, which is known once the ring
+    // edge that takes its update has been seen.
+    bit insert_pending[32];
+    int inserted_of[STREAMS];
+    insert_record_t insert_log[$];
+    bit flight;
+    int flight_chan;
+    longint flight_edge;
+
+    // A disabling TX_CONTROL write drops its channel's pending insertion at its edge, known the same way.
+    bit drop_flight;
+    int drop_chan;
+    longint drop_edge;
 
     tx_config_t config_now[32];
     tx_config_t config_old[32];
@@ -454,16 +485,81 @@ package bert_tb_pkg;
         invalid_after_enable[c] = 0;
         next_up[c] = 0;
         open[c] = 0;
+        insert_pending[c] = 0;
       end
+      foreach (inserted_of[s]) inserted_of[s] = 0;
+      insert_log.delete();
+      flight = 0;
+      drop_flight = 0;
+      drop_edge = -1;
+    endfunction
+
+    // ERROR INSERTION
+    function void insert_posted(int chan);
+      flight = 1;
+      flight_chan = chan;
+      flight_edge = -1;
+    endfunction
+
+    function void insert_updated(longint write_edge);
+      if (flight && flight_edge < 0) flight_edge = write_edge;
+      if (drop_flight && drop_edge < 0) drop_edge = write_edge;
+    endfunction
+
+    function void disable_posted(int chan);
+      drop_flight = 1;
+      drop_chan = chan;
+      drop_edge = -1;
+    endfunction
+
+    function string disable_settled(int chan);
+      insert_pending[chan] = 0;
+      if (!drop_flight || chan != drop_chan) return "";
+      drop_flight = 0;
+      if (drop_edge < 0) return "TX_CONTROL write completed before its update was seen";
+      return "";
+    endfunction
+
+    // Called once every beat requested up to the done capture has been checked. A write that no later beat on
+    // the channel has reached leaves its insertion pending.
+    function string insert_settled();
+      if (!flight) return "";
+      flight = 0;
+      if (flight_edge < 0) return "TX_INSERT write completed before its update was seen";
+      insert_pending[flight_chan] = 1;
+      return "";
+    endfunction
+
+    // The beat of a request sampled at edge k carries the insertions pending from edge k + 3 and before.
+    function string use_insertion(int chan, longint request_edge, bit inverted, int stream);
+      string seen;
+      if (flight && chan == flight_chan && flight_edge >= 0 && flight_edge <= request_edge + 3) begin
+        insert_pending[chan] = 1;
+        flight = 0;
+      end
+      if (drop_flight && chan == drop_chan && drop_edge >= 0 && drop_edge <= request_edge + 3) begin
+        insert_pending[chan] = 0;
+        drop_flight = 0;
+      end
+      seen = inverted ? "carries an inverted bit" : "lacks an inverted bit";
+      if (inverted != insert_pending[chan])
+        return $sformatf("channel %0d beat of stream %0d requested at edge %0d %s, with %0d pending", chan, stream,
+                         request_edge, seen, insert_pending[chan]);
+      insert_pending[chan] = 0;
+      return "";
     endfunction
 
     // Checks one reply slot and returns an empty string when it is right.
-    function string reply(bit requested, int chan, beat_t b, bit valid);
+    function string reply(bit requested, int chan, beat_t b, bit valid, longint request_edge = 0);
       int stream;
       int length;
       int size;
+      int flipped;
       logic [31:0] number;
       logic [30:0] running;
+      logic [255:0] clean;
+      logic [255:0] difference;
+      bit inverted;
       string problem;
 
       if (!requested || chan >= channels) begin
@@ -524,17 +620,32 @@ package bert_tb_pkg;
       if (b.eof != (sent_of[chan] + size == length_of[chan]))
         return $sformatf("channel %0d tx_eof=%0d at byte %0d of %0d", chan, b.eof, sent_of[chan] + size,
                          length_of[chan]);
+      // Header bytes were checked field by field above. The only other difference allowed is the first payload
+      // bit of the beat.
       running = state[stream];
+      clean = '0;
       for (int i = 0; i < BEAT_BYTES; i++) begin
-        byte unsigned want;
         int position;
         position = sent_of[chan] + i;
-        if (i >= size) want = 0;
-        else if (position >= HEADER_BYTES) want = prbs_byte(running);
-        else want = b.data[8*i +: 8];
-        if (b.data[8*i +: 8] != want)
-          return $sformatf("stream %0d sequence %0d byte %0d is %02h, expected %02h", stream, sequence_number[stream],
-                           position, b.data[8*i +: 8], want);
+        if (i >= size) clean[8*i +: 8] = 0;
+        else if (position >= HEADER_BYTES) clean[8*i +: 8] = prbs_byte(running);
+        else clean[8*i +: 8] = b.data[8*i +: 8];
+      end
+      flipped = b.sof ? 8 * HEADER_BYTES : 0;
+      difference = b.data ^ clean;
+      inverted = difference != 0 && difference == (256'b1 << flipped);
+      if (difference != 0 && !inverted) begin
+        for (int i = 0; i < BEAT_BYTES; i++)
+          if (difference[8*i +: 8] != 0)
+            return $sformatf("stream %0d sequence %0d byte %0d is %02h, expected %02h", stream,
+                             sequence_number[stream], sent_of[chan] + i, b.data[8*i +: 8], clean[8*i +: 8]);
+      end
+      problem = use_insertion(chan, request_edge, inverted, stream);
+      if (problem != "") return problem;
+      if (inverted) begin
+        inserted_of[stream]++;
+        insert_log.push_back('{chan, request_edge, stream, sequence_number[stream],
+                               b.sof ? BEAT_START : b.eof ? BEAT_LAST : BEAT_MIDDLE});
       end
       state[stream] = running;
       sent_of[chan] += size;

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 70000
+cells = 35000
 
 [[corner]]
 name = "ss_100C_1v60"

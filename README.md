@@ -28,7 +28,7 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | 25.00 Gb/s | met |
 | request to beat | at most 7 cycles | 6 cycles | 6 cycles | met |
 | single-bit insertion (``TX_INSERT``) | exactly one inverted payload bit per request, outcomes as specified | as specified in every case of the ``insert`` run | none | met, all 21 planted faults of the new logic caught |
-| size | about 35,000 cells, ``CHANNELS`` 12 to 24 | 45,153 synthesized cells | 45,231 | sign-off ``size`` passes |
+| size | about 35,000 cells (sign-off bar: at most 52,500 synthesized cells), ``CHANNELS`` 12 to 24 | 45,153 synthesized cells | 45,231 | sign-off ``size`` passes |
 | setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | +0.042 ns | +0.087 ns | met |
 | hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.049 ns at ff (removal; hold +0.063 ns) | +0.049 ns | met |
 | ``shift`` mode at 25 MHz | slack >= 0 | met in setup and hold | met | met |

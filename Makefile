@@ -86,21 +86,16 @@ signoff-early: place
 # ECO
 include flow/eco.mk
 
-# RELEASE 1.1 ECO
-include flow/eco_insert.mk
-
 # HAND-OFF VIEWS
 include scripts/views.mk
 
 # FULL SIGN-OFF
-# Rebuilds release 1.0's layout and its closure ECO, runs every sign-off check
-# in both modes at ss, tt and ff on that database, writes the views and runs
-# the own checks and their bad cases. Release 1.1's ECO is then built from
-# that database and signed off in the same way with its own configuration,
-# and runs/signoff_result.rst gives both. Every step runs even after a failure.
+# Builds the layout and its closure ECO, runs every sign-off check in both
+# modes at ss, tt and ff on the final database, writes the views and runs the
+# own checks and their bad cases into runs/signoff_result.rst. Every step runs
+# even after a failure.
 signoff: gds
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-source
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
 # POINTERS
@@ -117,5 +112,5 @@ check-pointers-case:
 	grep "has no section 'No such section'" build/bad_pointer.log
 
 # CI
-ci: check-pointers check-pointers-case signoff-function bench-insert check-floorplan check-floorplan-case signoff-early
-	@echo "ci: document pointers, function checks of both releases, flow through placement, floorplan check and early sign-off passed"
+ci: check-pointers check-pointers-case signoff-function check-floorplan check-floorplan-case signoff-early
+	@echo "ci: document pointers, function checks, flow through placement, floorplan check and early sign-off passed"

@@ -55,12 +55,11 @@ def table(header, rows):
 
 
 RELEASES = [
-    ("Release 1.0", "signoff/wadebridge_bert.toml", "full", "", "commit.txt"),
-    ("Release 1.1", "signoff/wadebridge_bert_insert.toml", "insert", "-insert", "commit_insert.txt"),
+    ("Release 1.1", "signoff/wadebridge_bert.toml", "full", "commit.txt"),
 ]
 
 
-def release_section(folder, title, config, report_folder, suffix, commit_name):
+def release_section(folder, title, config, report_folder, commit_name):
     lines = [title, "-" * len(title), ""]
     commit_file = folder / commit_name
     if commit_file.exists():
@@ -85,10 +84,7 @@ def release_section(folder, title, config, report_folder, suffix, commit_name):
     steps = step_results(folder / "steps.txt")
     rows = []
     for step, description in OWN_STEPS:
-        name = step + suffix
-        if suffix and name not in steps and step in ("floorplan-case", "four-state-case"):
-            continue
-        rows.append([description, steps.get(name, "not run"), verdict_line(folder / f"{name}.log")])
+        rows.append([description, steps.get(step, "not run"), verdict_line(folder / f"{step}.log")])
     lines += table(["own check", "step", "verdict line of its log"], rows)
     return lines
 
@@ -103,11 +99,8 @@ def main():
         "=================",
         "",
     ]
-    steps = step_results(folder / "steps.txt")
-    if "insert" in steps:
-        lines += [f"Release 1.1's ECO stage (``make insert``): {steps['insert']}.", ""]
-    for title, config, report_folder, suffix, commit_name in RELEASES:
-        lines += release_section(folder, title, config, report_folder, suffix, commit_name)
+    for title, config, report_folder, commit_name in RELEASES:
+        lines += release_section(folder, title, config, report_folder, commit_name)
     target.write_text("\n".join(lines))
 
 

@@ -84,3 +84,116 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_reset_ring.stage_first", "u_reset_ring.stage_second", "u_sync_ring_reset.stage_first", "u_sync_ring_reset.stage_second"]
 reason = "the ring reset asserts at once and is released through its own synchronizer, and is seen by the core through another"
+
+# FAULTS OF THE INSERTION LOGIC
+# Each fault changes one operator, term, constant or stage of the transmit
+# error insertion logic, as a mutant would, and the bench must fail on it.
+# Three such changes are left out because no port can show them: the flags'
+# reset value (a disabled channel clears its flag at the first edge after
+# reset), the send term of beat_insert_4 (it changes tx_data only in replies
+# with tx_valid at 0, whose data the interface leaves open), and the enable
+# term of insert_request (the flag's own enable term gives the same result).
+[[fault]]
+name = "insert_flag_never_used"
+build = "sed -i -f tests/cases/insert_faults/flag_never_used.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_used_by_continue_only"
+build = "sed -i -f tests/cases/insert_faults/flag_used_by_continue_only.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_used_by_start_only"
+build = "sed -i -f tests/cases/insert_faults/flag_used_by_start_only.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_without_enable"
+build = "sed -i -f tests/cases/insert_faults/flag_without_enable.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_without_hold"
+build = "sed -i -f tests/cases/insert_faults/flag_without_hold.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_flag_without_request"
+build = "sed -i -f tests/cases/insert_faults/flag_without_request.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_identity_version"
+build = "sed -i -f tests/cases/insert_faults/identity_version.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_bit_71"
+build = "sed -i -f tests/cases/insert_faults/mask_bit_71.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_forces_one"
+build = "sed -i -f tests/cases/insert_faults/mask_forces_one.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_start_swapped"
+build = "sed -i -f tests/cases/insert_faults/mask_start_swapped.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_mask_without_start_term"
+build = "sed -i -f tests/cases/insert_faults/mask_without_start_term.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_output_stage_stuck"
+build = "sed -i -f tests/cases/insert_faults/output_stage_stuck.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_page_constant"
+build = "sed -i -f tests/cases/insert_faults/page_constant.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_read_any_channel"
+build = "sed -i -f tests/cases/insert_faults/read_any_channel.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_read_page_constant"
+build = "sed -i -f tests/cases/insert_faults/read_page_constant.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_read_stuck_zero"
+build = "sed -i -f tests/cases/insert_faults/read_stuck_zero.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_channel"
+build = "sed -i -f tests/cases/insert_faults/request_without_channel.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_data"
+build = "sed -i -f tests/cases/insert_faults/request_without_data.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_page"
+build = "sed -i -f tests/cases/insert_faults/request_without_page.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_request_without_write"
+build = "sed -i -f tests/cases/insert_faults/request_without_write.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"
+
+[[fault]]
+name = "insert_selected_without_enable"
+build = "sed -i -f tests/cases/insert_faults/selected_without_enable.sed rtl/config_registers.v rtl/generator.v"
+fails = "bench"

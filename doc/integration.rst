@@ -194,7 +194,7 @@ The budgets were closed with these assumptions about the chip side:
 - cell and net derates of 0.95 and 1.05, and 0.90 and 1.10 on the SRAM, with its setup and hold times 10% longer.
 
 In ``shift`` every port has 20 ns for inputs and 18 ns for outputs at 40 ns.
-``scan_in`` and ``scan_out`` of chains 0 to 9 are timed against ``core_clk``, chain 10 against ``rx_clk`` and chain 11 against ``ring_clk``.
+``scan_in`` and ``scan_out`` of chains 0 to 8 are timed against ``core_clk``, chains 9 and 10 against ``rx_clk`` and chain 11 against ``ring_clk``.
 
 Clocks
 ------
@@ -215,7 +215,7 @@ The three clocks are asynchronous to each other, and the block synchronizes ever
      - chip clock generator
      - south edge, trunk channel
    * - ``rx_clk``
-     - 10.238 ns (10.24 ns +100 ppm)
+     - 10.238 ns, tighter than +100 ppm (10.239 ns)
      - 40 ns
      - mapper, its recovered clock
      - middle of the receive bus

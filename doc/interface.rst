@@ -181,12 +181,15 @@ The distribution of drawn lengths is not specified.
 Lengths are clamped to 64 to 9,216, and a maximum below the minimum is taken as the minimum.
 Each frame of a stream carries the next sequence number of that stream, starting at 0 and wrapping at 2\ :sup:`32`.
 
-When a channel starts a frame, it chooses the stream and the length of its next frame from its registers as they are then.
-So a change of ``TX_CONTROL`` or ``TX_LENGTH`` shows from the second frame that starts after the write.
-After an enable, the channel's first frame is the first stream of its range, and it answers requests with ``tx_valid`` = 0 while it fetches that stream, for at least 6 and at most 64 cycles after the write completes.
+When a channel starts a frame, it chooses the stream and the length of its next frame from ``TX_CONTROL`` and ``TX_LENGTH``.
+For a write that takes effect at edge *w* (see Register ring), a frame started by a request sampled at edge *w* - 1 or later chooses its next frame from the new registers, and one started at *w* - 3 or *w* - 2 from the old.
+So a change of the range, the random bit or the lengths shows from the frame after the first one started by a request sampled at *w* - 1 or later.
+After an enable, the channel's first frame is the first stream of its range, with the length that the registers give when the enable takes effect.
+While it fetches that stream, it answers requests sampled before edge *w* + 2 with ``tx_valid`` = 0, and every request sampled from edge *w* + 58 on with a valid beat, where *w* is the edge at which the enable takes effect.
 A channel disabled with no frame open forgets its chosen next frame, so the next enable starts again at the first stream.
+A channel enabled again before its open frame ends keeps its chosen next frame and answers every request with a valid beat.
 From its first valid beat after an enable, an enabled channel answers every request with a valid beat.
-The ranges of two enabled channels must not overlap, and a stream already chosen under an old range counts as part of its channel's range until that channel's second frame after the write.
+The ranges of two enabled channels must not overlap, and a stream already chosen under an old range counts as part of its channel's range until its frame has been sent.
 Where ranges overlap, a shared stream may repeat sequence numbers and payload, and no other stream is affected.
 
 Error insertion
@@ -204,7 +207,7 @@ The stream's PRBS31 sequence runs on as if nothing had been inverted, so the bit
 In loopback, a frame that the receiver checks from its stored state therefore gets exactly one bit error, which adds one to the stream's ``BIT_ERRORS``, and the frames after it get none.
 
 A write of ``TX_INSERT`` or ``TX_CONTROL`` takes effect at rising edge *w* of ``core_clk``, as every channel register write does (see Register ring).
-A write that takes effect at edge *w* is used by the first valid reply on the channel whose request was sampled at edge *w* - 3 or later.
+A write of ``TX_INSERT``, or of the enable bit of ``TX_CONTROL``, that takes effect at edge *w* is used by the first valid reply on the channel whose request was sampled at edge *w* - 3 or later.
 Each insertion is used by at most one beat, and by exactly one unless a case below drops it.
 A host that needs an exact count writes ``TX_INSERT`` again only after bit 0 reads 0.
 
@@ -263,6 +266,8 @@ Each beat falls into the first of these cases that applies:
 
    * - beat
      - outcome
+   * - beat while the FIFO is full
+     - dropped, counted in ``OVERFLOW``
    * - ``rx_chan`` at or above ``CHANNELS``
      - dropped, counted in ``BAD_CHANNEL``
    * - ``rx_bytes`` of 0 or above 32
@@ -271,7 +276,7 @@ Each beat falls into the first of these cases that applies:
      - dropped, counted in ``MALFORMED``; an open frame on the channel is cut and the channel has no open frame
    * - start beat with a stream number above 255
      - as a start beat of fewer than 8 bytes
-   * - start beat on a channel with an open frame
+   * - start beat on an enabled channel with an open frame
      - the open frame is cut, and a new frame starts
    * - start beat, channel disabled
      - dropped unseen; an open frame on the channel is cut
@@ -279,8 +284,6 @@ Each beat falls into the first of these cases that applies:
      - dropped; counted in ``STRAY`` if the channel is enabled
    * - later beat with ``rx_eof``
      - ends the frame
-   * - beat while the FIFO is full
-     - dropped, counted in ``OVERFLOW``
 
 A cut frame keeps the class, counters and sequence state that its header gave it, and is closed without a verdict step: its stream's state is not written back, its bit errors are not added, and the stream relocks from its next frame on.
 That next frame can be the one whose start beat cut it.
@@ -353,8 +356,8 @@ A frame relocks when any of these hold:
 - another frame of the stream is open on another channel when its start beat arrives (the older frame still writes its end state back when it ends, so the next frames of such a stream can fail until the relock rule takes them back);
 - a relock of the stream is pending from a cut frame or a failed verdict (see below).
 
-A pending relock is used up only by a frame that writes its end state back (lock, in order or lost).
-A late, duplicate or out-of-range frame relocks because of its class and leaves a pending relock for the next frame of the stream that writes back, since the stored state is still the old one.
+A pending relock is used up at the start beat of the stream's next frame whose class writes back (lock, in order or lost), and that frame relocks.
+A late, duplicate or out-of-range frame relocks because of its class, sets no pending relock, and leaves one that is pending for the next frame of the stream that writes back, since the stored state is still the old one.
 
 A relocking frame takes its first 31 payload bits as the state, in whichever beats they arrive, and those 31 bits are not compared.
 A relocking frame that ends before it has 31 payload bits has no bit errors, and it writes back no stored state, so the stream's next frame relocks.
@@ -371,7 +374,8 @@ The verdict is known three cycles after the end beat, which is too late for a fr
 A failed verdict of frame *F* therefore makes a relock of the stream pending from the second frame that starts after *F*'s end beat on.
 The first frame that starts after *F*'s end beat is checked from *F*'s end state as usual, whatever its class, and fails too in most cases.
 Each failed verdict counts on its own, whatever the frame's class, so two failures in a row make the two frames after them relock.
-``THRESHOLD`` applies to frames that end after its write completes.
+``THRESHOLD`` applies to frames whose end beat arrives after its write's done status can be captured, and one whose end beat arrives while the write is in flight, or in the 11 ``core_clk`` cycles before its update, may use either value.
+The verdict samples ``THRESHOLD`` 8 to 11 cycles after the end beat arrives, the upper figure including a cycle for the checker's clock gate to open and one beat of +100 ppm drift waiting ahead of it in the FIFO.
 A frame's byte count and bit errors saturate at 131,071, so a frame with no end beat that runs on fails on length and adds at most 131,071 bit errors.
 
 Counters
@@ -446,18 +450,20 @@ The host shifts least significant bit first.
 
 A host posts a command with one scan that ends in an update, then polls with scans that shift in a no-operation until done is 1.
 An update with any other command while busy is ignored and sets overrun, so a poll never disturbs the command in flight.
-An update is refused, with error = 1 and done = 1, while the core is in reset or clearing its memories.
+An update with a command (codes 1 to 4) is refused, with error = 1 and done = 1, while the core is in reset or clearing its memories.
+An update in the first three ``ring_clk`` cycles after ``core_rst_n`` falls may instead be accepted and then dropped with error = 1.
 The result of a command stays in the status word until the next accepted command.
 
 A write completes before its done status can be captured, so the next command sees its effect.
 A write of ``THRESHOLD`` or of a channel register (``RX_CONTROL``, ``TX_CONTROL``, ``TX_LENGTH``, ``TX_INSERT``) takes effect at the seventh rising edge of ``core_clk`` after the ``ring_clk`` edge that takes its update, counting the first ``core_clk`` edge later than that one (where the two edges coincide, the synchronizer may take one edge more).
 A counter read waits for a cycle in which the receive datapath leaves the counter memory's read port free.
-The receive bus guarantees such a cycle within 1,024 cycles.
+At +100 ppm such a cycle comes within 2,048 cycles (two idle periods of the receive bus), because a beat waiting in the elastic FIFO can fill one idle cycle.
+After a burst that began while no receive channel was enabled, the wait for the checker's clock gate can fill one more, and the bound is 3,072 cycles.
 
 Counter address: bits 9:8 select the counter (0 ``LOST``, 1 ``LATE``, 2 ``DUPLICATE``, 3 ``BIT_ERRORS``) and bits 7:0 the stream.
 Bits 11:10 are ignored.
 
-An accepted command sets busy, clears done, error and the read data, and records its address, so the first capture after its update shows busy.
+An accepted command sets busy, clears done, error and the read data, and records its address, so a capture on the ``ring_clk`` edge after its update shows busy.
 On completion done is set, busy cleared, and a read's data fills bits 47:16.
 A refused update, or a command dropped by a core reset, sets done and error and clears busy, and leaves the address and read data as they were.
 

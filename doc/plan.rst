@@ -304,7 +304,7 @@ Clocks, resets and modes
      - chip clock generator, south edge
      - insertion 3.5 ns, skew 0.6 ns over flops and SRAM clock pins
    * - ``rx_clk``
-     - 10.238 ns (+100 ppm)
+     - 10.238 ns, tighter than +100 ppm (10.239 ns)
      - 40 ns
      - mapper, notch lower edge
      - insertion 3.0 ns, skew 0.5 ns

@@ -552,7 +552,7 @@ Transfers presented in those two cycles are ignored, and the first one taken is 
    * - reset alone
      - effect
    * - ``rx_rst_n``
-     - Receive beats are ignored from the assertion until the release. Beats already in the FIFO are still checked. Frames cut short by the reset stay open until their channel's next start beat cuts them.
+     - Receive beats on ``rx_clk`` rising edges after ``rx_rst_n`` falls are ignored until the release, although a beat on the first edge after the fall may still be taken when the fall comes less than a setup time before that edge. Every beat taken before the fall is written to the FIFO and checked, and no beat is delivered twice. Frames cut short by the reset stay open until their channel's next start beat cuts them.
    * - ``core_rst_n``
      - Every register and counter of the core returns to its reset value, the FIFO is emptied on both sides, and ``tx_valid`` is 0. After the release the block clears its memories for 256 cycles, and ``STATUS`` shows ready when that ends. Receive beats are dropped until then. A ring command in flight is dropped with error = 1.
    * - ``ring_rst_n``
@@ -564,7 +564,6 @@ The ring side acts on a result no sooner than three ``ring_clk`` cycles after it
 So a reset of one side never changes a word that the other side is acting on.
 A reset pulse of any width is seen by the other side.
 A write that meets a ring reset inside its three cycles may or may not take effect.
-A receive beat presented in the two ``rx_clk`` cycles before ``rx_rst_n`` falls may be lost.
 
 Clearing and idle
 -----------------

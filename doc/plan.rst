@@ -328,13 +328,13 @@ The crossings are the FIFO's Gray pointers and drop count, the ring handshake, a
      - every core register
    * - ``core_rst_n``
      - ``rx_clk``
-     - the FIFO's write side, so that a core reset empties the FIFO on both sides
+     - the FIFO's write side and ``beat_valid`` in ``rx_capture``, so that a core reset empties the FIFO on both sides
    * - ``core_rst_n``
      - ``ring_clk``
      - level only, for the ring side's refusal and drop
    * - ``rx_rst_n``
      - ``rx_clk``
-     - ``rx_capture``
+     - level only, sampled by ``beat_valid`` in ``rx_capture``
    * - ``ring_rst_n``
      - ``ring_clk``
      - the ring side of ``ring_node``
@@ -343,8 +343,11 @@ The crossings are the FIFO's Gray pointers and drop count, the ring handshake, a
      - level only, for the core side's drop
 
 A receive reset alone stops new beats at ``rx_capture`` and leaves the FIFO pointers alone.
-The pointers are reset only by the core reset, on both sides, while the core is in reset and pops nothing.
-So no running logic ever samples a pointer that a reset has just changed.
+``beat_valid`` takes ``rx_valid`` and the synchronized receive reset level on each ``rx_clk`` edge and is never cleared by the receive reset itself.
+It is the FIFO's write enable, so every pointer flop and entry gate sees it change on the same edge, and a reset near an edge cannot let one of them take a write that another misses.
+A fall of ``rx_rst_n`` close to an edge is resolved in that one flop, which we declare as a crossing in the sign-off configuration.
+The pointers and ``beat_valid`` are reset only by the core reset, the pointers on both sides, while the core is in reset and pops nothing.
+So no running logic ever samples a pointer, or the enable that moves one, that a reset has just changed.
 
 Modes are ``func`` and ``shift``.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 25 MHz, clock gates pass the clock through their test pin, and reset synchronizers are bypassed by their raw reset.

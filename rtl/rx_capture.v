@@ -2,6 +2,7 @@
 module rx_capture (
     input  wire         clock,
     input  wire         reset_n,
+    input  wire         receive_reset_n,
     input  wire         rx_valid,
     input  wire         rx_sof,
     input  wire         rx_eof,
@@ -16,11 +17,14 @@ module rx_capture (
     output reg  [255:0] beat_data
 );
 
+    // The receive reset is sampled as data and never clears beat_valid directly. beat_valid is the
+    // FIFO's write enable, and a clear near an edge could let some pointer flops and entry gates
+    // take a write that others miss, so it is cleared only with the write pointers.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             beat_valid <= 1'b0;
         end else begin
-            beat_valid <= rx_valid;
+            beat_valid <= rx_valid && receive_reset_n;
         end
     end
 

@@ -175,20 +175,21 @@ module wadebridge_bert #(
     wire [255:0] beat_data;
 
     rx_capture u_rx_capture (
-        .clock      (rx_clk),
-        .reset_n    (rx_reset_n),
-        .rx_valid   (rx_valid),
-        .rx_sof     (rx_sof),
-        .rx_eof     (rx_eof),
-        .rx_chan    (rx_chan),
-        .rx_bytes   (rx_bytes),
-        .rx_data    (rx_data),
-        .beat_valid (beat_valid),
-        .beat_sof   (beat_sof),
-        .beat_eof   (beat_eof),
-        .beat_chan  (beat_chan),
-        .beat_bytes (beat_bytes),
-        .beat_data  (beat_data)
+        .clock           (rx_clk),
+        .reset_n         (fifo_write_reset_n),
+        .receive_reset_n (rx_reset_n),
+        .rx_valid        (rx_valid),
+        .rx_sof          (rx_sof),
+        .rx_eof          (rx_eof),
+        .rx_chan         (rx_chan),
+        .rx_bytes        (rx_bytes),
+        .rx_data         (rx_data),
+        .beat_valid      (beat_valid),
+        .beat_sof        (beat_sof),
+        .beat_eof        (beat_eof),
+        .beat_chan       (beat_chan),
+        .beat_bytes      (beat_bytes),
+        .beat_data       (beat_data)
     );
 
     wire         fifo_valid;

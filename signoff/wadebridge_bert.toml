@@ -79,6 +79,13 @@ to = ["u_reset_rx.stage_first", "u_reset_rx.stage_second"]
 reason = "the receive reset asserts at once and is released through its own synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_capture.beat_valid"]
+reason = "the receive reset clears u_reset_rx at once, and its output is sampled as data by the single flop beat_valid, the FIFO write enable, which rx_rst_n does not clear; a fall near an rx_clk edge only decides whether that edge's beat is taken, and every flop and entry gate behind beat_valid sees its resolved value at the next edge"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]

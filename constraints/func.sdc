@@ -70,8 +70,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS
 # rx_clk to core_clk carries the FIFO write pointer in Gray code into two-flop
-# synchronizers and FIFO words read at least two cycles after their pointer.
-# One rx_clk period keeps the pointer bits within one write cycle of each other.
+# synchronizers, beat_valid into the receive wake synchronizer, and FIFO words
+# read at least two cycles after their pointer. One rx_clk period keeps the
+# pointer bits within one write cycle of each other, and keeps the wake, which
+# leaves a cycle ahead of the pointer, from reaching the core after it.
 set_max_delay 10.238 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # rx_clk and core_clk are asynchronous, so these paths have no hold requirement.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

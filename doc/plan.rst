@@ -144,6 +144,9 @@ Vectors per channel are packed with channel *c* in slice *c*.
    * - ``rx_capture``
      - ``elastic_fifo``
      - ``beat_valid``, ``beat_sof``, ``beat_eof``, ``beat_chan[4:0]``, ``beat_bytes[5:0]``, ``beat_data[255:0]``
+   * - ``rx_capture``
+     - top
+     - ``beat_valid``, through the receive wake synchronizer to the checker and macro gates
    * - ``elastic_fifo``
      - ``checker``
      - ``fifo_valid``, ``fifo_sof``, ``fifo_eof``, ``fifo_chan[4:0]``, ``fifo_bytes[5:0]``, ``fifo_data[255:0]``; back: ``fifo_pop``
@@ -315,7 +318,7 @@ Clocks, resets and modes
      -
 
 The three clocks are asynchronous to each other.
-The crossings are the FIFO's Gray pointers and drop count, the ring handshake, and the resets.
+The crossings are the FIFO's Gray pointers and drop count, the receive wake, the ring handshake, and the resets.
 
 .. list-table::
    :header-rows: 1
@@ -396,17 +399,22 @@ Each gate's enable is registered beside the gate on the ungated branch, one cycl
      - open while
    * - ``u_gate_checker``
      - ``checker``, ``sequence_tracker``, ``counter_bank``, FIFO read side
-     - any receive channel enabled, the FIFO not empty, ``checker_busy``, ``counter_busy``, a ring command pending, or clearing
+     - any receive channel enabled, the FIFO not empty, ``checker_busy``, ``counter_busy``, a ring command pending, clearing, or the receive wake
    * - ``u_gate_generator``
      - ``generator``
      - any transmit channel enabled, or ``generator_busy`` (live requests or write-backs in flight, ``tx_valid`` high)
    * - ``u_gate_macro``
      - all nine macros
-     - either gate above open, or clearing
+     - either gate above open (the receive wake included), or clearing
    * - ``u_gate_config``
      - ``config_registers``
      - a ring command pending, ``config_busy``, or clearing
 
+The receive wake is ``beat_valid`` of ``rx_capture`` through a two-flop synchronizer on the ungated clock.
+Its second stage stands beside the checker gate and is ORed with the checker and macro enable registers, with no register after the OR, so it too opens the clock one cycle after it rises.
+Both inputs of the OR are launched on the same edge and the gate's latch takes its enable while the clock is low, so the OR cannot glitch the gated clock.
+The wake is a hint and carries no data, since a beat is still read only after the synchronized write pointer shows it, and a missed or late sample only delays the wake to the registered path.
+The macro gate follows the wake because the checker reads its macros in the cycle after a pop.
 A gate closes only when its region has drained, so ``tx_valid`` is low, every write-back has reached its macro, and the FIFO is empty whenever a region stops.
 Only the reset synchronizers, the crossing synchronizers, the gate-enable registers, the ring handshake's core side and the generator's first two request stages stay ungated, on a fifth branch from the hub that is balanced to the gated leaves.
 The request stages must see every request, so that a request for a disabled channel or a frame left open never holds the generator's gate open and no request is lost while the gate opens.
@@ -549,5 +557,21 @@ Elastic FIFO depth
 ------------------
 
 The read side sees a write two or three ``core_clk`` edges late, through the Gray pointer's two synchronizer stages, and the write side sees a pop two or three ``rx_clk`` edges late.
-At full rate the write side therefore counts up to five entries in use, and the sixth leaves room for the +100 ppm drift, which the guaranteed idle cycle drains every 1,024 cycles.
+With the checker's gate open, the write side therefore counts up to five entries in use at full rate, and the sixth leaves room for the +100 ppm drift, which the guaranteed idle cycle drains every 1,024 cycles.
+
+When no receive channel is enabled and the FIFO has drained, the checker's gate is closed.
+Opened only through its registered enable, it would pop the first beat one ``core_clk`` edge later than an open gate, since ``fifo_not_empty`` must first be registered.
+Where both pointer crossings also take their later edge, a burst would then fill all six entries and lose its seventh beat.
+The receive wake removes that edge:
+
+- ``beat_valid`` rises one ``rx_clk`` cycle before the write pointer moves, and both cross into ``core_clk`` through two-flop synchronizers, so the wake's second stage rises no later than the pointer's.
+  Its lead is zero, one or two edges, even when either first stage resolves late.
+  The one-period bound on ``rx_clk`` to ``core_clk`` paths keeps the wake from arriving a cycle late.
+
+- The wake is ORed in after the enable registers, so the gate passes the first edge after the pointer is seen, and that edge pops the first entry exactly as if the gate had been open.
+  A registered wake would need a lead of one edge, which a late wake sample and an early pointer sample can take away.
+
+- A lone beat may be missed by the wake, which only delays its pop by one edge, and the idle cycle after it makes up for that edge if a burst follows.
+
+So a burst into a stopped receive side uses at most five entries, as with the gate open, and six remain enough.
 The bench runs ``fifo`` at +100 and -100 ppm keep the receive bus at full rate with one idle cycle in 1,024 and find ``OVERFLOW`` at zero.

@@ -63,18 +63,40 @@ set hub_net $driven
 $hub_net setSigType CLOCK
 
 # REGIONAL GATES
-# The four gates stand in a column at the hub, each with its enable register
-# beside it on the ungated branch.
+# The four gates stand in a column at the hub, each with its enable registers
+# beside it on the ungated branch. The checker and macro enables pass through
+# an OR with the receive wake, so the walk follows up to three levels of logic
+# back to the registers. A register that opens two gates stays beside the first.
 set row 0
+set placed_registers {}
 foreach gate $gates {
   [$gate findITerm CLK] connect $hub_net
-  place_at $block $gate [expr {$hub_x + 8.0}] [expr {$hub_y - 10.0 - 8.0 * $row}]
-  set enable_net [[$gate findITerm GATE] getNet]
-  foreach iterm [$enable_net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      place_at $block [$iterm getInst] [expr {$hub_x + 20.0}] [expr {$hub_y - 10.0 - 8.0 * $row}]
+  set y [expr {$hub_y - 10.0 - 8.0 * $row}]
+  place_at $block $gate [expr {$hub_x + 8.0}] $y
+  set nets [list [[$gate findITerm GATE] getNet]]
+  set registers 0
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set inputs {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] isSequential]} {
+          if {$driver in $placed_registers} continue
+          place_at $block $driver [expr {$hub_x + 20.0}] [expr {$y - 2.72 * $registers}]
+          lappend placed_registers $driver
+          incr registers
+        } elseif {$level < 3} {
+          place_at $block $driver [expr {$hub_x + 16.5}] $y
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+          }
+        }
+      }
     }
+    set nets $inputs
   }
+  puts "clock trunk: [$gate getName] with $registers enable registers beside it"
   incr row
 }
 

@@ -138,9 +138,14 @@ module wadebridge_bert #(
         end
     end
 
+    // A receive beat wakes the checker and macro regions through its own synchronizer, which is
+    // never later than the write pointer's, so the first pop finds the gates open. The wake is
+    // ORed in after the registers because a registered copy would lose that lead.
+    wire receive_wake;
+
     clock_gate u_gate_checker (
         .clock       (core_clk),
-        .enable      (checker_gate_enable),
+        .enable      (checker_gate_enable || receive_wake),
         .test_enable (test_mode),
         .gated_clock (checker_clock)
     );
@@ -154,7 +159,7 @@ module wadebridge_bert #(
 
     clock_gate u_gate_macro (
         .clock       (core_clk),
-        .enable      (macro_gate_enable),
+        .enable      (macro_gate_enable || receive_wake),
         .test_enable (test_mode),
         .gated_clock (macro_clock)
     );
@@ -190,6 +195,13 @@ module wadebridge_bert #(
         .beat_chan       (beat_chan),
         .beat_bytes      (beat_bytes),
         .beat_data       (beat_data)
+    );
+
+    synchronizer u_sync_receive_wake (
+        .clock    (core_clk),
+        .reset_n  (core_reset_n),
+        .data_in  (beat_valid),
+        .data_out (receive_wake)
     );
 
     wire         fifo_valid;

@@ -43,6 +43,11 @@ reason = "FIFO pointers and the drop count cross in Gray code into two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx_capture.beat_valid"]
+reason = "the receive beat valid crosses into a two-flop synchronizer only as a wake hint for the checker and macro clock gates; it carries no data, since a FIFO word is read only after the synchronized write pointer shows it"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_config_registers.ready"]
 reason = "ring handshake toggles and the core's ready level cross into two-flop synchronizers"
 

@@ -144,6 +144,9 @@ Vectors per channel are packed with channel *c* in slice *c*.
    * - ``rx_capture``
      - ``elastic_fifo``
      - ``beat_valid``, ``beat_sof``, ``beat_eof``, ``beat_chan[4:0]``, ``beat_bytes[5:0]``, ``beat_data[255:0]``
+   * - ``rx_capture``
+     - top
+     - ``beat_valid``, through the receive wake synchronizer to the checker and macro gates
    * - ``elastic_fifo``
      - ``checker``
      - ``fifo_valid``, ``fifo_sof``, ``fifo_eof``, ``fifo_chan[4:0]``, ``fifo_bytes[5:0]``, ``fifo_data[255:0]``; back: ``fifo_pop``
@@ -315,7 +318,7 @@ Clocks, resets and modes
      -
 
 The three clocks are asynchronous to each other.
-The crossings are the FIFO's Gray pointers and drop count, the ring handshake, and the resets.
+The crossings are the FIFO's Gray pointers and drop count, the receive wake, the ring handshake, and the resets.
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +331,13 @@ The crossings are the FIFO's Gray pointers and drop count, the ring handshake, a
      - every core register
    * - ``core_rst_n``
      - ``rx_clk``
-     - the FIFO's write side, so that a core reset empties the FIFO on both sides
+     - the FIFO's write side and ``beat_valid`` in ``rx_capture``, so that a core reset empties the FIFO on both sides
    * - ``core_rst_n``
      - ``ring_clk``
      - level only, for the ring side's refusal and drop
    * - ``rx_rst_n``
      - ``rx_clk``
-     - ``rx_capture``
+     - level only, sampled by ``beat_valid`` in ``rx_capture``
    * - ``ring_rst_n``
      - ``ring_clk``
      - the ring side of ``ring_node``
@@ -343,8 +346,11 @@ The crossings are the FIFO's Gray pointers and drop count, the ring handshake, a
      - level only, for the core side's drop
 
 A receive reset alone stops new beats at ``rx_capture`` and leaves the FIFO pointers alone.
-The pointers are reset only by the core reset, on both sides, while the core is in reset and pops nothing.
-So no running logic ever samples a pointer that a reset has just changed.
+``beat_valid`` takes ``rx_valid`` and the synchronized receive reset level on each ``rx_clk`` edge and is never cleared by the receive reset itself.
+It is the FIFO's write enable, so every pointer flop and entry gate sees it change on the same edge, and a reset near an edge cannot let one of them take a write that another misses.
+A fall of ``rx_rst_n`` close to an edge is resolved in that one flop, which we declare as a crossing in the sign-off configuration.
+The pointers and ``beat_valid`` are reset only by the core reset, the pointers on both sides, while the core is in reset and pops nothing.
+So no running logic ever samples a pointer, or the enable that moves one, that a reset has just changed.
 
 Modes are ``func`` and ``shift``.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 25 MHz, clock gates pass the clock through their test pin, and reset synchronizers are bypassed by their raw reset.
@@ -393,17 +399,22 @@ Each gate's enable is registered beside the gate on the ungated branch, one cycl
      - open while
    * - ``u_gate_checker``
      - ``checker``, ``sequence_tracker``, ``counter_bank``, FIFO read side
-     - any receive channel enabled, the FIFO not empty, ``checker_busy``, ``counter_busy``, a ring command pending, or clearing
+     - any receive channel enabled, the FIFO not empty, ``checker_busy``, ``counter_busy``, a ring command pending, clearing, or the receive wake
    * - ``u_gate_generator``
      - ``generator``
      - any transmit channel enabled, or ``generator_busy`` (live requests or write-backs in flight, ``tx_valid`` high)
    * - ``u_gate_macro``
      - all nine macros
-     - either gate above open, or clearing
+     - either gate above open (the receive wake included), or clearing
    * - ``u_gate_config``
      - ``config_registers``
      - a ring command pending, ``config_busy``, or clearing
 
+The receive wake is ``beat_valid`` of ``rx_capture`` through a two-flop synchronizer on the ungated clock.
+Its second stage stands beside the checker gate and is ORed with the checker and macro enable registers, with no register after the OR, so it too opens the clock one cycle after it rises.
+Both inputs of the OR are launched on the same edge and the gate's latch takes its enable while the clock is low, so the OR cannot glitch the gated clock.
+The wake is a hint and carries no data, since a beat is still read only after the synchronized write pointer shows it, and a missed or late sample only delays the wake to the registered path.
+The macro gate follows the wake because the checker reads its macros in the cycle after a pop.
 A gate closes only when its region has drained, so ``tx_valid`` is low, every write-back has reached its macro, and the FIFO is empty whenever a region stops.
 Only the reset synchronizers, the crossing synchronizers, the gate-enable registers, the ring handshake's core side and the generator's first two request stages stay ungated, on a fifth branch from the hub that is balanced to the gated leaves.
 The request stages must see every request, so that a request for a disabled channel or a frame left open never holds the generator's gate open and no request is lost while the gate opens.
@@ -546,5 +557,21 @@ Elastic FIFO depth
 ------------------
 
 The read side sees a write two or three ``core_clk`` edges late, through the Gray pointer's two synchronizer stages, and the write side sees a pop two or three ``rx_clk`` edges late.
-At full rate the write side therefore counts up to five entries in use, and the sixth leaves room for the +100 ppm drift, which the guaranteed idle cycle drains every 1,024 cycles.
+With the checker's gate open, the write side therefore counts up to five entries in use at full rate, and the sixth leaves room for the +100 ppm drift, which the guaranteed idle cycle drains every 1,024 cycles.
+
+When no receive channel is enabled and the FIFO has drained, the checker's gate is closed.
+Opened only through its registered enable, it would pop the first beat one ``core_clk`` edge later than an open gate, since ``fifo_not_empty`` must first be registered.
+Where both pointer crossings also take their later edge, a burst would then fill all six entries and lose its seventh beat.
+The receive wake removes that edge:
+
+- ``beat_valid`` rises one ``rx_clk`` cycle before the write pointer moves, and both cross into ``core_clk`` through two-flop synchronizers, so the wake's second stage rises no later than the pointer's.
+  Its lead is zero, one or two edges, even when either first stage resolves late.
+  The one-period bound on ``rx_clk`` to ``core_clk`` paths keeps the wake from arriving a cycle late.
+
+- The wake is ORed in after the enable registers, so the gate passes the first edge after the pointer is seen, and that edge pops the first entry exactly as if the gate had been open.
+  A registered wake would need a lead of one edge, which a late wake sample and an early pointer sample can take away.
+
+- A lone beat may be missed by the wake, which only delays its pop by one edge, and the idle cycle after it makes up for that edge if a burst follows.
+
+So a burst into a stopped receive side uses at most five entries, as with the gate open, and six remain enough.
 The bench runs ``fifo`` at +100 and -100 ppm keep the receive bus at full rate with one idle cycle in 1,024 and find ``OVERFLOW`` at zero.

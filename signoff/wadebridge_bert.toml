@@ -43,6 +43,11 @@ reason = "FIFO pointers and the drop count cross in Gray code into two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx_capture.beat_valid"]
+reason = "the receive beat valid crosses into a two-flop synchronizer only as a wake hint for the checker and macro clock gates; it carries no data, since a FIFO word is read only after the synchronized write pointer shows it"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_config_registers.ready"]
 reason = "ring handshake toggles and the core's ready level cross into two-flop synchronizers"
 
@@ -77,6 +82,13 @@ modes = ["func"]
 from = ["rx_rst_n"]
 to = ["u_reset_rx.stage_first", "u_reset_rx.stage_second"]
 reason = "the receive reset asserts at once and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_capture.beat_valid"]
+reason = "the receive reset clears u_reset_rx at once, and its output is sampled as data by the single flop beat_valid, the FIFO write enable, which rx_rst_n does not clear; a fall near an rx_clk edge only decides whether that edge's beat is taken, and every flop and entry gate behind beat_valid sees its resolved value at the next edge"
 
 [[crossing]]
 scheme = "reset"

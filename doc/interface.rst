@@ -556,7 +556,7 @@ Transfers presented in those two cycles are ignored, and the first one taken is 
    * - ``core_rst_n``
      - Every register and counter of the core returns to its reset value, the FIFO is emptied on both sides, and ``tx_valid`` is 0. After the release the block clears its memories for 256 cycles, and ``STATUS`` shows ready when that ends. Receive beats are dropped until then. A ring command in flight is dropped with error = 1.
    * - ``ring_rst_n``
-     - The ring node's registers return to zero. A command in flight is dropped silently, and the core side is ready for the next one. Configuration and counters are unchanged.
+     - The ring node's registers return to zero. A command in flight is dropped silently, and the core side is ready for the next one. Configuration and counters are unchanged, and a read and clear whose result is dropped leaves its counter as if it had never run.
 
 A ring command is taken by the core only while both sides are out of reset.
 The core acts on a command no sooner than three ``core_clk`` cycles after taking its word, and drops it if a ring reset is seen in that time.
@@ -564,6 +564,10 @@ The ring side acts on a result no sooner than three ``ring_clk`` cycles after it
 So a reset of one side never changes a word that the other side is acting on.
 A reset pulse of any width is seen by the other side.
 A write that meets a ring reset inside its three cycles may or may not take effect.
+A read and clear that meets a ring reset asserted before the ``ring_clk`` edge that sets its done is undone.
+The value it read is added back to the counter, which then holds what it would hold had the command never run, with every update in the meantime counted.
+A ring reset asserted one ``core_clk`` cycle (10.24 ns) or more after that edge leaves the clear, and one asserted in between may do either.
+A command posted after the ring reset is executed once the counter has been restored, which takes no longer than a counter read.
 A receive beat presented in the two ``rx_clk`` cycles before ``rx_rst_n`` falls may be lost.
 
 Clearing and idle

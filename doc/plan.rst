@@ -164,7 +164,7 @@ Vectors per channel are packed with channel *c* in slice *c*.
      - ``event_read_data[15:0]`` (``MALFORMED`` to ``OVERFLOW`` by select 0 to 4), ``fifo_dropped`` (``STATUS`` bit 1, cleared by ``status_read``)
    * - ``config_registers``
      - ``counter_bank``
-     - ``counter_request``, ``counter_clear``, ``counter_select[1:0]``, ``counter_stream[7:0]``; back: ``counter_done`` (one-cycle pulse), ``counter_data[31:0]``
+     - ``counter_request``, ``counter_clear``, ``counter_restore``, ``counter_select[1:0]``, ``counter_stream[7:0]``; back: ``counter_done`` (one-cycle pulse), ``counter_data[31:0]``
    * - ``config_registers``
      - ``generator``
      - ``tx_control[CHANNELS*24-1:0]`` (bits 23:0 of each ``TX_CONTROL``), ``tx_length[CHANNELS*30-1:0]``
@@ -286,6 +286,18 @@ An accepted update flips a request toggle, which crosses into ``core_clk`` throu
 The core copies the command word when it sees the toggle move, waits three cycles while watching a synchronized copy of ``ring_rst_n``, then executes.
 The result crosses back the same way, and the ring side waits three ``ring_clk`` cycles while watching synchronized copies of ``core_rst_n`` and ``ready`` before it updates the status word.
 So a reset asserted on one side, which changes that side's registers at once, can never change a word that the other side is acting on.
+
+A read and clear takes a count out of its counter and returns it, so a ring reset that drops the result would lose the count.
+We undo the clear in that case rather than hold it back, since a late clear would lose the updates that arrive after the read.
+
+- After a read and clear has handed its result back, the core waits for the ring side's done bit, which crosses into ``core_clk`` through a two-flop synchronizer.
+- If the synchronized ring reset level falls first, or a ring reset was noted while the command ran, the result was dropped, and the core posts a restore to ``config_registers`` with the command's address and the internal code 5, which the ring side never posts.
+- The restore is a ring access of the counter lane like a read and waits like one for a cycle without an update. It adds the lane's ``ring_data`` register, which still holds the value the read and clear returned, to the counter through the saturating adder and writes the sum back with the usual forwarding.
+- The core takes no new command word until the restore is done, so a command posted after the ring reset waits in the ring side's command register. A core reset needs nothing, since it clears the counters.
+
+The counter thus ends as if the clear had never run, with the updates between the clear and the restore kept, and it saturates where the uncleared counter would have.
+The boundary is the first ``core_clk`` edge that samples done.
+A ring reset that clears done before that edge restores the counter, and one after it leaves the clear, so the window lasts at most one ``core_clk`` cycle after the ``ring_clk`` edge that sets done, well before a host can capture done.
 
 Clocks, resets and modes
 ------------------------

@@ -26,6 +26,7 @@ module config_registers #(
     output wire [CHANNELS*30-1:0] tx_length,
     output reg                    counter_request,
     output reg                    counter_clear,
+    output reg                    counter_restore,
     output reg  [1:0]             counter_select,
     output reg  [7:0]             counter_stream,
     output reg                    clearing,
@@ -42,6 +43,7 @@ module config_registers #(
     localparam [3:0] COMMAND_READ = 4'd2;
     localparam [3:0] COMMAND_COUNTER_READ = 4'd3;
     localparam [3:0] COMMAND_COUNTER_CLEAR = 4'd4;
+    localparam [3:0] COMMAND_COUNTER_RESTORE = 4'd5;   // from the ring node only
 
     localparam [2:0] STATE_IDLE = 3'd0;
     localparam [2:0] STATE_READ_SELECT = 3'd1;
@@ -163,6 +165,7 @@ module config_registers #(
             status_read <= 1'b0;
             counter_request <= 1'b0;
             counter_clear <= 1'b0;
+            counter_restore <= 1'b0;
             counter_select <= 2'd0;
             counter_stream <= 8'd0;
             read_value <= 32'd0;
@@ -197,9 +200,10 @@ module config_registers #(
                                     event_read_select <= event_index;
                                 state <= STATE_READ_SELECT;
                             end
-                            COMMAND_COUNTER_READ, COMMAND_COUNTER_CLEAR: begin
+                            COMMAND_COUNTER_READ, COMMAND_COUNTER_CLEAR, COMMAND_COUNTER_RESTORE: begin
                                 counter_request <= 1'b1;
                                 counter_clear <= command_code == COMMAND_COUNTER_CLEAR;
+                                counter_restore <= command_code == COMMAND_COUNTER_RESTORE;
                                 counter_select <= command_address[9:8];
                                 counter_stream <= command_address[7:0];
                                 state <= STATE_COUNTER;

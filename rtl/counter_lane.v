@@ -13,6 +13,7 @@ module counter_lane #(
     input  wire [AMOUNT_WIDTH-1:0] update_amount,
     input  wire                    ring_valid,
     input  wire                    ring_clear,
+    input  wire                    ring_restore,
     input  wire [1:0]              ring_counter,
     input  wire [7:0]              ring_stream,
     input  wire [32*COUNTERS-1:0]  read_data,
@@ -49,12 +50,14 @@ module counter_lane #(
     reg                    r1_valid;
     reg                    r1_ring;
     reg                    r1_clear;
+    reg                    r1_restore;
     reg [1:0]              r1_counter;
     reg [7:0]              r1_stream;
     reg [AMOUNT_WIDTH-1:0] r1_amount;
     reg                    r2_valid;
     reg                    r2_ring;
     reg                    r2_clear;
+    reg                    r2_restore;
     reg [1:0]              r2_counter;
     reg [7:0]              r2_stream;
     reg [AMOUNT_WIDTH-1:0] r2_amount;
@@ -87,6 +90,7 @@ module counter_lane #(
     always @(posedge clock) begin
         r1_ring <= op_ring;
         r1_clear <= ring_clear;
+        r1_restore <= ring_restore;
         r1_counter <= op_counter;
         r1_stream <= op_stream;
         r1_amount <= op_amount;
@@ -95,7 +99,7 @@ module counter_lane #(
     // FORWARD SELECTION
     // The macro read misses every write latched on its own edge or later, which are the three
     // accesses ahead of it. They are matched here and sit in R3 to R5 when the data is used.
-    wire r2_write = r2_valid && (!r2_ring || r2_clear);
+    wire r2_write = r2_valid && (!r2_ring || r2_clear || r2_restore);
     wire match_r2 = r2_write && r2_counter == r1_counter && r2_stream == r1_stream;
     wire match_r3 = r3_write && r3_counter == r1_counter && r3_stream == r1_stream;
     wire match_r4 = r4_write && r4_counter == r1_counter && r4_stream == r1_stream;
@@ -103,6 +107,7 @@ module counter_lane #(
     always @(posedge clock) begin
         r2_ring <= r1_ring;
         r2_clear <= r1_clear;
+        r2_restore <= r1_restore;
         r2_counter <= r1_counter;
         r2_stream <= r1_stream;
         r2_amount <= r1_amount;
@@ -113,13 +118,16 @@ module counter_lane #(
     end
 
     // R2 ADD
+    // A restore adds back the value that the read and clear before it left in ring_data, since no
+    // other ring access can run between the two.
     wire [31:0] value = r2_from_r3 ? r3_value
                       : r2_from_r4 ? r4_value
                       : r2_from_r5 ? r5_value
                       : r2_stored;
-    wire [32:0] sum = {1'b0, value} + {{(33-AMOUNT_WIDTH){1'b0}}, r2_amount};
+    wire [31:0] amount = r2_ring ? ring_data : {{(32-AMOUNT_WIDTH){1'b0}}, r2_amount};
+    wire [32:0] sum = {1'b0, value} + {1'b0, amount};
     wire [31:0] saturated = sum[32] ? 32'hffffffff : sum[31:0];
-    wire [31:0] value_next = r2_ring ? 32'd0 : saturated;
+    wire [31:0] value_next = (r2_ring && !r2_restore) ? 32'd0 : saturated;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

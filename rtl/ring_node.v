@@ -22,9 +22,14 @@ module ring_node (
     output wire        command_pending
 );
 
-    localparam [1:0] CORE_IDLE = 2'd0;
-    localparam [1:0] CORE_WAIT = 2'd1;
-    localparam [1:0] CORE_EXECUTE = 2'd2;
+    localparam [2:0] CORE_IDLE = 3'd0;
+    localparam [2:0] CORE_WAIT = 3'd1;
+    localparam [2:0] CORE_EXECUTE = 3'd2;
+    localparam [2:0] CORE_CONFIRM = 3'd3;
+    localparam [2:0] CORE_RESTORE = 3'd4;
+
+    localparam [3:0] COMMAND_COUNTER_CLEAR = 4'd4;
+    localparam [3:0] COMMAND_COUNTER_RESTORE = 4'd5;   // never posted by the ring side
 
     // Ring side
     reg  [47:0] shift_register;
@@ -42,7 +47,7 @@ module ring_node (
     reg         result_error_copy;
 
     // Core side
-    reg  [1:0]  core_state;
+    reg  [2:0]  core_state;
     reg  [1:0]  core_count;
     reg         acknowledge;
     reg  [47:0] command_word;
@@ -80,6 +85,7 @@ module ring_node (
     // CROSSINGS INTO THE CORE CLOCK
     wire request_core;
     wire ring_running_core;
+    wire done_core;
 
     synchronizer u_sync_request (
         .clock    (core_clock),
@@ -93,6 +99,13 @@ module ring_node (
         .reset_n  (core_reset_n),
         .data_in  (ring_reset_seen_n),
         .data_out (ring_running_core)
+    );
+
+    synchronizer u_sync_done (
+        .clock    (core_clock),
+        .reset_n  (core_reset_n),
+        .data_in  (done),
+        .data_out (done_core)
     );
 
     // DATA REGISTER
@@ -173,7 +186,9 @@ module ring_node (
     end
 
     // CORE SIDE OF THE HANDSHAKE
-    // A ring reset leaves the request at zero, so the acknowledge is forced to zero to match it.
+    wire cleared = (command_word[3:0] == COMMAND_COUNTER_CLEAR) && !command_error;
+    wire dropped = !ring_running_core || ring_reset_noted;
+
     always @(posedge core_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             core_state <= CORE_IDLE;
@@ -183,11 +198,13 @@ module ring_node (
             ring_reset_noted <= 1'b0;
             result_error <= 1'b0;
         end else begin
+            // A ring reset leaves the request at zero, so the acknowledge is forced to zero to match it.
+            if (!ring_running_core)
+                acknowledge <= 1'b0;
+
             case (core_state)
                 CORE_IDLE: begin
-                    if (!ring_running_core) begin
-                        acknowledge <= 1'b0;
-                    end else if (request_core != acknowledge) begin
+                    if (ring_running_core && (request_core != acknowledge)) begin
                         core_state <= CORE_WAIT;
                         core_count <= 2'd0;
                     end
@@ -195,7 +212,6 @@ module ring_node (
 
                 CORE_WAIT: begin
                     if (!ring_running_core) begin
-                        acknowledge <= 1'b0;
                         core_state <= CORE_IDLE;
                     end else if (core_count == 2'd2) begin
                         command_valid <= 1'b1;
@@ -207,17 +223,36 @@ module ring_node (
 
                 // A command already handed over runs to its end, and only its acknowledge is withheld.
                 CORE_EXECUTE: begin
-                    if (!ring_running_core) begin
-                        acknowledge <= 1'b0;
+                    if (!ring_running_core)
                         ring_reset_noted <= 1'b1;
-                    end
                     if (command_done) begin
                         command_valid <= 1'b0;
                         result_error <= command_error;
-                        core_state <= CORE_IDLE;
-                        ring_reset_noted <= 1'b0;
-                        if (ring_running_core && !ring_reset_noted)
+                        core_state <= cleared ? CORE_CONFIRM : CORE_IDLE;
+                        if (!cleared)
+                            ring_reset_noted <= 1'b0;
+                        if (!dropped)
                             acknowledge <= !acknowledge;
+                    end
+                end
+
+                // A ring reset seen before the ring side's done means the result of a read and clear was
+                // dropped, so a restore adds the value back. Valid stays low for at least this one cycle,
+                // which config_registers needs to leave its release state.
+                CORE_CONFIRM: begin
+                    if (dropped) begin
+                        command_valid <= 1'b1;
+                        core_state <= CORE_RESTORE;
+                    end else if (done_core) begin
+                        core_state <= CORE_IDLE;
+                    end
+                end
+
+                CORE_RESTORE: begin
+                    if (command_done) begin
+                        command_valid <= 1'b0;
+                        ring_reset_noted <= 1'b0;
+                        core_state <= CORE_IDLE;
                     end
                 end
 
@@ -235,9 +270,9 @@ module ring_node (
             result_data <= command_read_data;
     end
 
-    assign command_code = command_word[3:0];
+    assign command_code = (core_state == CORE_RESTORE) ? COMMAND_COUNTER_RESTORE : command_word[3:0];
     assign command_address = command_word[15:4];
     assign command_write_data = command_word[47:16];
-    assign command_pending = core_state != CORE_IDLE;
+    assign command_pending = (core_state != CORE_IDLE) && (core_state != CORE_CONFIRM);   // no clock needed while waiting for done
 
 endmodule

@@ -312,6 +312,7 @@ module wadebridge_bert #(
     // COUNTERS
     wire        counter_request;
     wire        counter_clear;
+    wire        counter_restore;
     wire [1:0]  counter_select;
     wire [7:0]  counter_stream;
     wire        counter_done;
@@ -354,6 +355,7 @@ module wadebridge_bert #(
         .error_update_amount     (error_update_amount),
         .counter_request         (counter_request),
         .counter_clear           (counter_clear),
+        .counter_restore         (counter_restore),
         .counter_select          (counter_select),
         .counter_stream          (counter_stream),
         .clearing                (clearing),
@@ -475,6 +477,7 @@ module wadebridge_bert #(
         .tx_length          (tx_length),
         .counter_request    (counter_request),
         .counter_clear      (counter_clear),
+        .counter_restore    (counter_restore),
         .counter_select     (counter_select),
         .counter_stream     (counter_stream),
         .clearing           (clearing),

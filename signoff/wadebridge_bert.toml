@@ -47,6 +47,11 @@ from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_config_registers.re
 reason = "ring handshake toggles and the core's ready level cross into two-flop synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.done"]
+reason = "the ring side's done level crosses into a two-flop synchronizer, read by the core only while it keeps the value of a read and clear, when done rises once and holds for a ring_clk cycle unless a ring reset clears it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_elastic_fifo.ENTRY[*].entry_word"]
 to = ["u_checker.c1_bytes", "u_checker.c1_chan", "u_checker.c1_data", "u_checker.c1_eof", "u_checker.c1_sof"]

@@ -570,6 +570,10 @@ The ring side acts on a result no sooner than three ``ring_clk`` cycles after it
 So a reset of one side never changes a word that the other side is acting on.
 A reset pulse of any width is seen by the other side.
 A write that meets a ring reset inside its three cycles may or may not take effect.
+A read and clear that meets a ring reset asserted before the ``ring_clk`` edge that sets its done is undone.
+The value it read is added back to the counter, which then holds what it would hold had the command never run, with every update in the meantime counted.
+A ring reset asserted one ``core_clk`` cycle (10.24 ns) or more after that edge leaves the clear, and one asserted in between may do either.
+A command posted after the ring reset is executed once the counter has been restored, which takes no longer than a counter read.
 
 Clearing and idle
 -----------------

@@ -25,15 +25,15 @@ Bench runs
    * - ``fifo`` at +100 and -100 ppm
      - full rate with the guaranteed idle and no drop, then forced overflow on a fast ``rx_clk``
    * - ``ring``
-     - the register map, saturating event counts, reserved commands, an update while busy, reads and clears during counting polled with no-operations, counter reads under full traffic
+     - the register map, saturating event counts, reserved commands, an update while busy, reads and clears during counting polled with no-operations, counter reads under full traffic, a ring reset 0.5 to 10.5 ring cycles after the update of a read and clear (the counter must keep its value)
    * - ``resets``
-     - each reset alone in mid-traffic with an access in the first cycle after it, reset values, counters and locks after a quiet core reset, the first frame of all 256 streams after a core reset
+     - each reset alone in mid-traffic with an access in the first cycle after it, a receive reset falling a quarter period after an edge and 100 ps before one in a beat on every cycle (no beat repeated, none lost before the fall or after the release), reset values, counters and locks after a quiet core reset, the first frame of all 256 streams after a core reset
    * - ``idle``
-     - every transmit channel disabled while sending, a receive channel disabled inside a frame, an idle window, traffic on disabled channels, re-enable
+     - every transmit channel disabled while sending, a receive channel disabled inside a frame, an idle window, traffic on disabled channels, the rest of an open frame and 12 beats above ``CHANNELS`` in bursts into an idle receive side with ``rx_clk`` edges on ``core_clk`` edges (no overflow), re-enable
    * - ``rotation``
      - the generator's frames against the model, rotations of two to seven channels with one stream each, one and two foreign beats after a header, a shared stream, re-enabling a channel whose first stream has a write-back in flight
    * - ``relock``
-     - failed verdicts on all 256 streams with the stream's next header before, on and after the cycle the verdict lands, two failures in a row, seeds split over several beats
+     - failed verdicts on all 256 streams with the stream's next header before, on and after the cycle the verdict lands, two failures in a row, seeds split over several beats, the relock of a frame starting two cycles after a failed frame's end beat behind a one-beat frame, and with an idle cycle before it
    * - ``insert`` (release 1.1)
      - ``TX_INSERT`` on the start, middle and last beat of a frame on every channel, each outcome of the interface's table, the write at the edge of use swept over eight offsets, the relock case and exact ``BIT_ERRORS`` counts in loopback, and ``ID``
 

@@ -105,6 +105,9 @@ module wadebridge_bert_tb;
 
   // CLOCKS
   // Edges are placed from an accumulated real time, so a ppm offset holds without drift at 1 ps resolution.
+  bit rx_follow_wanted = 0;
+  bit rx_follows = 0;                  // rx_clk toggled with core_clk, edges at the same instants
+
   initial begin
     real next_edge;
     wait (clocks_ready);
@@ -113,9 +116,12 @@ module wadebridge_bert_tb;
       next_edge += core_period / 2.0;
       #(next_edge - $realtime);
       core_clk = ~core_clk;
+      if (rx_follows) rx_clk = core_clk;
     end
   end
 
+  // The hand-over to core_clk and back is made while both clocks are low, which stretches one low phase of
+  // rx_clk and never gives it a short pulse.
   initial begin
     real next_edge;
     wait (clocks_ready);
@@ -124,6 +130,14 @@ module wadebridge_bert_tb;
       next_edge += rx_period / 2.0;
       #(next_edge - $realtime);
       rx_clk = ~rx_clk;
+      if (rx_follow_wanted && !rx_clk) begin
+        @(negedge core_clk);
+        rx_follows = 1;
+        wait (!rx_follow_wanted);
+        @(negedge core_clk);
+        rx_follows = 0;
+        next_edge = $realtime;
+      end
     end
   end
 
@@ -158,6 +172,11 @@ module wadebridge_bert_tb;
     if (got !== want) fail($sformatf("%s is %0h, expected %0h", what, got, want));
   endfunction
 
+  function automatic void expect_count(string what, longint got, longint want);
+    checks++;
+    if (got != want) fail($sformatf("%s is %0d, expected %0d", what, got, want));
+  endfunction
+
   // RESET RELEASE EDGES
   // A transfer counts from the third rising edge after its reset input rises.
   int core_edges = 0;
@@ -185,6 +204,9 @@ module wadebridge_bert_tb;
   bit rx_measuring = 0;
   longint rx_starved = 0;
   bit rx_guard_idle = 1;
+  longint rx_popped = 0;
+  longint rx_gap_at = -1;              // beats popped before a single idle cycle
+  longint rx_ignored = 0;              // beats presented while rx_rst_n or its release held them off
 
   // TRANSMIT SIDE
   typedef struct {
@@ -386,6 +408,10 @@ module wadebridge_bert_tb;
     beat_t b;
     rx_cycle++;
     idle_slot = rx_guard_idle && (rx_cycle % 1024) == 0;
+    if (rx_popped == rx_gap_at) begin
+      idle_slot = 1;
+      rx_gap_at = -1;
+    end
     if (idle_slot || rx_hold || rx_queue.size() == 0) begin
       if (rx_measuring && !idle_slot && !rx_hold) rx_starved++;
       rx_valid = 0;
@@ -396,6 +422,7 @@ module wadebridge_bert_tb;
       for (int k = 0; k < 8; k++) rx_data[32*k +: 32] = $urandom;
     end else begin
       b = rx_queue.pop_front();
+      rx_popped++;
       rx_valid = 1;
       rx_sof = b.sof;
       rx_eof = b.eof;
@@ -406,6 +433,8 @@ module wadebridge_bert_tb;
         rx_taken++;
         if (core_live) rx_model.beat(b);
         else if (counted_anyway(b)) fail("bench sent a counted beat while the core was not ready");
+      end else begin
+        rx_ignored++;
       end
     end
   end
@@ -1184,6 +1213,13 @@ module wadebridge_bert_tb;
     foreach (beats[n]) push_beat(beats[n]);
   endfunction
 
+  // A frame cut to its 8-byte header, in one beat with sof and eof
+  function automatic void push_header_frame(int chan, int stream, logic [31:0] number);
+    beat_t beats[$];
+    beats = split_frame(source.build(stream, number, HEADER_BYTES, 1, FRAME_MIN), chan, '{});
+    push_beat(beats[0]);
+  endfunction
+
   task automatic push_interleaved(beat_t lanes[$][$]);
     int pending;
     pending = 1;
@@ -1736,6 +1772,91 @@ module wadebridge_bert_tb;
     check_stream(32);
     check_stream(33);
     check_events();
+
+    ring_reset_on_clear();
+  endtask
+
+  // A read and clear of LOST of stream 40 posted, then a ring reset at several points before its done can be
+  // captured (11 ring cycles after the update). The dropped command must leave the counter unchanged.
+  task automatic ring_reset_on_clear();
+    real phases[$];
+    logic [47:0] word;
+    logic [31:0] value;
+
+    set_rx(0, 1);
+    phases = '{0.5, 1.5, 4.5, 7.5, 10.5};
+    foreach (phases[n]) begin
+      // LOST of stream 40 at 5
+      if (rx_model.counters[40][COUNTER_LOST] != 5) begin
+        if (rx_model.counters[40][COUNTER_LOST] != 0) begin
+          read_counter(40, COUNTER_LOST, 1, value);
+          rx_model.counters[40][COUNTER_LOST] = 0;
+        end
+        if (rx_model.window[40] == 0) begin
+          push_header_frame(0, 40, 0);
+          settle();
+        end
+        push_header_frame(0, 40, rx_model.expected[40] + 5);
+        settle();
+      end
+      checks++;
+      if (rx_model.counters[40][COUNTER_LOST] != 5) fail("bench model does not count 5 lost frames on stream 40");
+
+      ring_scan({32'h0, counter_address(40, COUNTER_LOST), CMD_COUNTER_CLEAR}, 0, 1, word);
+      repeat (int'(phases[n] - 0.5)) @(negedge ring_clk);
+      ring_rst_n = 0;
+      repeat (2) @(negedge ring_clk);
+      ring_rst_n = 1;
+      repeat (4) @(negedge ring_clk);
+      read_counter(40, COUNTER_LOST, 0, value);
+      expect_count($sformatf("ring reset %0.1f ring cycles after the update of a read and clear: LOST of stream 40",
+                             phases[n]), value, 5);
+      rx_model.counters[40][COUNTER_LOST] = value;
+    end
+    check_stream(40);
+  endtask
+
+  // One-beat frames of one stream with consecutive sequence numbers, a beat in every rx_clk cycle, so LOST counts
+  // exactly the beats that were not taken and a repeated beat shows as late or duplicate. Every beat sampled
+  // before rx_rst_n falls is checked, and none from the fall until the third edge after the release. Where the
+  // fall comes within a setup time of an edge, that edge's beat may be taken or not.
+  task automatic rx_reset_in_traffic(int stream, real fall_after_edge, bit exact, string what);
+    longint ignored_before;
+    longint ignored;
+    logic [31:0] values[4];
+
+    rx_guard_idle = 0;
+    for (int n = 0; n < 48; n++) push_header_frame(0, stream, n);
+    ignored_before = rx_ignored;
+    repeat (12) @(negedge rx_clk);
+    @(posedge rx_clk);
+    #(fall_after_edge);
+    rx_rst_n = 0;
+    repeat (6) @(negedge rx_clk);
+    @(posedge rx_clk);
+    #(rx_period / 4);
+    rx_rst_n = 1;
+    settle();
+    rx_guard_idle = 1;
+    ignored = rx_ignored - ignored_before;
+
+    read_stream(stream, 0, values);
+    if (exact) begin
+      expect_count($sformatf("%s: LOST of stream %0d", what, stream), values[COUNTER_LOST], ignored);
+      expect_count($sformatf("%s: LOST of stream %0d in the bench model", what, stream),
+                   rx_model.counters[stream][COUNTER_LOST], ignored);
+    end else begin
+      checks++;
+      if (values[COUNTER_LOST] != ignored && values[COUNTER_LOST] != ignored + 1)
+        fail($sformatf("%s: LOST of stream %0d is %0d, expected %0d or %0d", what, stream, values[COUNTER_LOST],
+                       ignored, ignored + 1));
+      else rx_model.counters[stream][COUNTER_LOST] = values[COUNTER_LOST];
+    end
+    expect_count($sformatf("%s: LATE of stream %0d", what, stream), values[COUNTER_LATE], 0);
+    expect_count($sformatf("%s: DUPLICATE of stream %0d", what, stream), values[COUNTER_DUPLICATE], 0);
+    expect_count($sformatf("%s: BIT_ERRORS of stream %0d", what, stream), values[COUNTER_BIT_ERRORS], 0);
+    checks++;
+    if (ignored < 8) fail($sformatf("%s: only %0d beats met the reset", what, ignored));
   endtask
 
   task automatic test_resets();
@@ -1785,6 +1906,13 @@ module wadebridge_bert_tb;
     push_frame(0, source.build(250, 1, 64), '{});
     wait_core(200);
     check_stream(250);
+
+    // receive reset in a beat on every cycle
+    request_mode = 0;
+    settle();
+    rx_reset_in_traffic(246, rx_period / 4, 1, "receive reset a quarter period after an edge");
+    rx_reset_in_traffic(247, rx_period - 0.1, 0, "receive reset 100 ps before an edge");
+    rotate(list);
 
     // ring reset during a write
     ring_scan({32'd77, ADDR_THRESHOLD, CMD_WRITE}, 0, 1, word);
@@ -1974,6 +2102,8 @@ module wadebridge_bert_tb;
     drain();
     check_events();
 
+    idle_bursts();
+
     // everything back on
     for (int c = 0; c < channels; c++) begin
       set_tx(c, 1, 0, c * channel_streams(), c * channel_streams() + 1, 64, 300);
@@ -1986,6 +2116,63 @@ module wadebridge_bert_tb;
     check_stream(0);
     check_stream(240);
     check_events();
+  endtask
+
+  // Bursts into the receive side while no receive channel is enabled, so the checker region's clock is stopped
+  // and the FIFO must hold the burst while the read side wakes. rx_clk follows core_clk for these, because
+  // coinciding edges give the crossings their longest round trip in zero-delay simulation.
+  task automatic idle_bursts();
+    byte_queue_t frame;
+    beat_t beats[$];
+    beat_t stray;
+    logic [31:0] value;
+    logic [31:0] values[5];
+
+    check_stream(60, 1);
+    rx_follow_wanted = 1;
+    wait (rx_follows);
+    rx_guard_idle = 0;
+
+    // open frame, channel disabled, rest of the frame in one burst
+    set_rx(0, 1);
+    frame = source.build(60, 0, 640);
+    beats = split_frame(frame, 0, '{});
+    push_beat(beats[0]);
+    push_beat(beats[1]);
+    settle();
+    set_rx(0, 0);
+    wait_core(100);
+    for (int n = 2; n < beats.size(); n++) push_beat(beats[n]);
+    settle();
+    read_register(ADDR_STATUS, value);
+    expect_count("burst into an idle receive side: STATUS", value, 1);
+    read_counter(60, COUNTER_BIT_ERRORS, 0, value);
+    expect_count("burst into an idle receive side: BIT_ERRORS of stream 60", value, 0);
+    expect_count("burst into an idle receive side: BIT_ERRORS of stream 60 in the bench model",
+                 rx_model.counters[60][COUNTER_BIT_ERRORS], 0);
+    read_events(values);
+    expect_count("burst into an idle receive side: OVERFLOW", values[EVENT_OVERFLOW], 0);
+    clear_events(values);
+
+    // beats on a channel at or above CHANNELS
+    wait_core(150);
+    stray = '0;
+    stray.chan = 5'(channels);
+    stray.size = 6'd32;
+    repeat (12) push_beat(stray);
+    settle();
+    read_events(values);
+    expect_count("burst of 12 beats above CHANNELS into an idle receive side: BAD_CHANNEL",
+                 values[EVENT_BAD_CHANNEL], 12);
+    expect_count("burst of 12 beats above CHANNELS into an idle receive side: OVERFLOW", values[EVENT_OVERFLOW], 0);
+    clear_events(values);
+    read_register(ADDR_STATUS, value);
+    expect_count("burst of 12 beats above CHANNELS into an idle receive side: STATUS", value, 1);
+    check_stream(60);
+
+    rx_guard_idle = 1;
+    rx_follow_wanted = 0;
+    wait (!rx_follows);
   endtask
 
   task automatic test_rotation();
@@ -2209,7 +2396,52 @@ module wadebridge_bert_tb;
                      rx_model.counters[first + n][COUNTER_BIT_ERRORS]);
       end
     end
+
+    relock_after_short_frame(1);
+    relock_after_short_frame(0);
+    check_stream(50);
     check_events();
+  endtask
+
+  // Stream 50 on channel 0 in back-to-back beats. Frame 1 fails on its length field, and the one-beat frame 2
+  // brings frame 3's start beat two cycles behind frame 1's end beat. Frame 3 is the second frame that starts
+  // after that end beat, so it relocks on its new sequence and frames 3 and 4 are clean. Frame 0 skips a number,
+  // so it relocks whatever the stream held before.
+  task automatic relock_after_short_frame(bit gap);
+    beat_queue_t beats;
+    byte_queue_t frames[5];
+    logic [31:0] number;
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    int relocked;
+    string what;
+
+    what = gap ? "relock after a failed verdict, one idle cycle before frame 3"
+               : "relock after a failed verdict, frames back to back";
+    settle();
+    number = rx_model.expected[50] + 1;
+    errors_before = rx_model.counters[50][COUNTER_BIT_ERRORS];
+    relocked = rx_model.frames_relocked;
+    frames[0] = source.build(50, number, 64);
+    frames[1] = source.build(50, number + 1, 64, 1, 65);
+    frames[2] = source.build(50, number + 2, 32);
+    frames[3] = source.build(50, number + 3, 64, 0);
+    frames[4] = source.build(50, number + 4, 64, 0);
+    foreach (frames[n]) begin
+      beat_queue_t frame_beats;
+      frame_beats = split_frame(frames[n], 0, '{});
+      foreach (frame_beats[k]) beats.push_back(frame_beats[k]);
+    end
+
+    rx_guard_idle = 0;
+    if (gap) rx_gap_at = rx_popped + 5;
+    foreach (beats[n]) push_beat(beats[n]);
+    settle();
+    rx_guard_idle = 1;
+
+    expect_count($sformatf("%s: frames relocked in the bench model", what), rx_model.frames_relocked - relocked, 2);
+    read_counter(50, COUNTER_BIT_ERRORS, 0, value);
+    expect_count($sformatf("%s: BIT_ERRORS added on stream 50", what), value - errors_before, 0);
   endtask
 
   // ERROR INSERTION

@@ -1776,41 +1776,58 @@ module wadebridge_bert_tb;
     ring_reset_on_clear();
   endtask
 
-  // A read and clear of LOST of stream 40 posted, then a ring reset at several points before its done can be
-  // captured (11 ring cycles after the update). The dropped command must leave the counter unchanged.
+  // A read and clear of LOST of stream 40 posted, then a ring reset at each half cycle from 0.5 ring cycles after
+  // the update to 1.5 cycles before the edge that sets done. The dropped command must leave the counter unchanged.
+  // The edge that sets done is found first from an undisturbed read and clear, and the cycle around it is left
+  // out, because a reset there may or may not keep the clear.
   task automatic ring_reset_on_clear();
-    real phases[$];
     logic [47:0] word;
     logic [31:0] value;
+    int done_after;
 
     set_rx(0, 1);
-    phases = '{0.5, 1.5, 4.5, 7.5, 10.5};
-    foreach (phases[n]) begin
+    push_header_frame(0, 40, 0);
+    settle();
+    push_header_frame(0, 40, 6);
+    settle();
+
+    // done of an undisturbed read and clear
+    ring_scan({32'h0, counter_address(40, COUNTER_LOST), CMD_COUNTER_CLEAR}, 0, 1, word);
+    done_after = 0;
+    for (int k = 1; k <= 64 && done_after == 0; k++) begin
+      ring_capture = 1;
+      @(negedge ring_clk);
+      if (ring_tdo === 1'b1) done_after = k;
+    end
+    ring_capture = 0;
+    ring_scan(48'h0, 0, 0, word);
+    expect_count("flags of an undisturbed read and clear of LOST of stream 40", word[3:0], 1);
+    expect_count("undisturbed read and clear of LOST of stream 40", word[47:16], 5);
+    rx_model.counters[40][COUNTER_LOST] = 0;
+    $display("bench: read and clear done is first captured %0d ring cycles after its update", done_after);
+    checks++;
+    if (done_after < 4) fail($sformatf("read and clear done is captured %0d ring cycles after its update", done_after));
+
+    for (int phase = 0; phase + 3 <= done_after; phase++) begin
       // LOST of stream 40 at 5
       if (rx_model.counters[40][COUNTER_LOST] != 5) begin
         if (rx_model.counters[40][COUNTER_LOST] != 0) begin
           read_counter(40, COUNTER_LOST, 1, value);
           rx_model.counters[40][COUNTER_LOST] = 0;
         end
-        if (rx_model.window[40] == 0) begin
-          push_header_frame(0, 40, 0);
-          settle();
-        end
         push_header_frame(0, 40, rx_model.expected[40] + 5);
         settle();
       end
-      checks++;
-      if (rx_model.counters[40][COUNTER_LOST] != 5) fail("bench model does not count 5 lost frames on stream 40");
 
       ring_scan({32'h0, counter_address(40, COUNTER_LOST), CMD_COUNTER_CLEAR}, 0, 1, word);
-      repeat (int'(phases[n] - 0.5)) @(negedge ring_clk);
+      repeat (phase) @(negedge ring_clk);
       ring_rst_n = 0;
       repeat (2) @(negedge ring_clk);
       ring_rst_n = 1;
       repeat (4) @(negedge ring_clk);
       read_counter(40, COUNTER_LOST, 0, value);
-      expect_count($sformatf("ring reset %0.1f ring cycles after the update of a read and clear: LOST of stream 40",
-                             phases[n]), value, 5);
+      expect_count($sformatf("ring reset %0d.5 ring cycles after the update of a read and clear: LOST of stream 40",
+                             phase), value, 5);
       rx_model.counters[40][COUNTER_LOST] = value;
     end
     check_stream(40);

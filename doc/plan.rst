@@ -203,10 +203,10 @@ Checker pipeline
      - class computed with forwarding from the C4 to C6 sequence writes, stored PRBS word forwarded from the C5 to C7 writes, relock decision, relock seed state computed
      - context merged with the C4 beat, relock progress, seed state if this beat completes the seed
    * - C4
-     - loop: state from the relock seed, the C5 state of a same-stream end beat, or the stored state; bytes 8 to 31 compared; advance by 8 x (count - 8)
+     - loop: state from the relock seed, the C5 state of a same-stream end beat, or the stored state; bytes 8 to 31 compared; advance by 8 x (count - 8); a header that may still have to relock is also checked as relocked
      - loop: state from the C5 state of the same channel or the context; compared; advance by 8 x count
    * - C5
-     - error popcount in 32-bit groups
+     - error popcount in 32-bit groups; the relocked errors and state taken if the end beat one cycle ahead failed
      - the same; an end beat writes its PRBS word back
    * - C6
      - frame sum and verdict registered
@@ -236,6 +236,13 @@ A failed verdict is registered at the end of C6, three cycles after the end beat
 Two flags for each stream (relock next, relock after) carry it to the stream's next headers, so that a relock is pending from the second frame after the failed one on, and two failures in a row stay apart.
 Every header moves the second flag into the first, but only a header whose frame writes back (lock, in order, lost) clears the first, so a late or duplicate frame leaves the relock for the next frame that writes back.
 A start beat in C4 in the cycle the verdict is registered still sees it.
+
+A start beat one cycle ahead of that is compared while the end beat is still in C6, before the verdict exists.
+Such a header is the second after the end beat when another header of the stream came in the cycle between them, as a one-beat frame or as a frame on another channel.
+The verdict cannot drive the state mux without lengthening the compare path, so C4 also checks this header as relocked, from its own first 31 payload bits, and registers those errors and that end state beside the plain ones.
+The failed verdict is registered into one flop, and C5 then takes the relocked errors and state.
+The relocked state is written into the channel context in that cycle, and the PRBS word forwarding, the C4 beat of the same channel and the C3 context selection take it from C5 meanwhile.
+A start beat with fewer than 31 payload bits only starts collecting its seed, and its channel's next beats in C2 to C4 see that in the same way.
 
 Generator pipeline
 ------------------

@@ -246,6 +246,9 @@ module rx_checker #(
     reg         c4_start_long;
     reg         c4_relock_long;
     reg         c4_late_long;
+    reg         c4_second_candidate;
+    reg         c4_follows_short;
+    reg         c4_seed_completes;
     reg [30:0]  c4_base_state;
     reg         c4_use_c5;
     reg [30:0]  c4_relock_state;
@@ -265,6 +268,15 @@ module rx_checker #(
     reg [7:0]   c5_stream;
     reg         c5_lock;
     reg [30:0]  c5_state;
+    reg         c5_end;
+    reg [4:0]   c5_chan;
+    reg         c5_relock_missed;
+    reg         c5_relock_short;
+    reg [30:0]  c5_relock_state;
+    reg [160:0] c5_relock_errors;
+    wire        c5_lock_final;
+    wire [30:0] c5_state_final;
+    wire        missed_short = c5_relock_missed && c5_relock_short;
     reg         c6_end;
     reg [7:0]   c6_stream;
     reg [1:0]   c6_headers;
@@ -327,7 +339,7 @@ module rx_checker #(
     wire        early_open = c2_bypass ? c4_open_next : open_padded[c2_chan];
     wire [7:0]  early_stream = c2_bypass ? c4_stream_next : stream_padded[8*c2_chan +: 8];
     wire        early_writes_back = c2_bypass ? c4_writes_back_final : writes_back_padded[c2_chan];
-    wire        early_collecting = c2_bypass ? c4_collecting_final : collecting_padded[c2_chan];
+    wire        early_collecting = c2_bypass ? c4_collecting_final : collecting_padded[c2_chan] || (missed_short && c5_chan == c2_chan);
     wire [1:0]  early_collected_bytes = c2_bypass ? c4_collected_bytes_next : collected_bytes_padded[2*c2_chan +: 2];
     wire [23:0] early_collected = c2_bypass ? c4_collected_next : collected_padded[24*c2_chan +: 24];
     wire [16:0] early_received = c2_bypass ? c4_received_next : received_padded[17*c2_chan +: 17];
@@ -405,7 +417,7 @@ module rx_checker #(
     wire        selected_open = c3_bypass ? c4_open_next : c3_context_open;
     wire [7:0]  selected_stream = c3_bypass ? c4_stream_next : c3_context_stream;
     wire        selected_writes_back = c3_bypass ? c4_writes_back_final : c3_context_writes_back;
-    wire        selected_collecting = c3_bypass ? c4_collecting_final : c3_context_collecting;
+    wire        selected_collecting = c3_bypass ? c4_collecting_final : c3_context_collecting || (missed_short && c5_chan == c3_chan);
     wire [1:0]  selected_collected_bytes = c3_bypass ? c4_collected_bytes_next : c3_context_collected_bytes;
     wire [23:0] selected_collected = c3_bypass ? c4_collected_next : c3_context_collected;
     wire [16:0] selected_received = c3_bypass ? c4_received_next : c3_context_received;
@@ -500,7 +512,7 @@ module rx_checker #(
     wire        record_c5 = c5_write_back && c5_stream == c3_stream;
     wire        record_c6 = c6_record_valid && c6_record_stream == c3_stream;
     wire        record_c7 = c7_record_valid && c7_record_stream == c3_stream;
-    wire [31:0] stored_word = record_c5 ? {c5_lock, c5_state}
+    wire [31:0] stored_word = record_c5 ? {c5_lock_final, c5_state_final}
                             : record_c6 ? c6_record_word
                             : record_c7 ? c7_record_word
                             : c3_stored_word;
@@ -554,10 +566,15 @@ module rx_checker #(
 
     // A verdict registered at the end of this cycle still reaches the header in C4 next cycle. That
     // header is the third after the end beat when the second is in C4 now, and it then relocks only
-    // if the second writes nothing back.
+    // if the second writes nothing back, or writes back a seed still incomplete once it has relocked.
     wire [1:0]   c6_headers_next = c6_headers + {1'b0, c4_start && c4_stream_next == c6_stream};
     wire         second_kept = c6_headers_next == 2'd2 && !header_writes_back;
-    wire         late_candidate = c6_end && c6_stream == c3_stream && (c6_headers_next == 2'd1 || second_kept);
+    wire         second_unlocked = c6_headers_next == 2'd2 && record_c4 && !c4_start_long;
+    wire         late_candidate = c6_end && c6_stream == c3_stream && (c6_headers_next == 2'd1 || second_kept || second_unlocked);
+
+    // A header right behind a one-beat frame is the second after an end beat in C5. Its verdict is
+    // not known before this header's compare, so C4 also checks it as relocked and C5 takes that result.
+    wire         second_candidate = c3_start && c5_end && c5_stream == c3_stream && header_c4;
 
     // C4 CONTEXT LOOP AND COMPARE
     always @(posedge clock or negedge reset_n) begin
@@ -597,10 +614,13 @@ module rx_checker #(
         c4_start_long <= c3_start && c3_payload_bytes >= 6'd4;
         c4_relock_long <= c3_start && c3_payload_bytes >= 6'd4 && relock_early;
         c4_late_long <= c3_start && c3_payload_bytes >= 6'd4 && late_candidate;
+        c4_second_candidate <= second_candidate;
+        c4_follows_short <= c3_bypass && c4_start && !c4_start_long && c3_payload;
+        c4_seed_completes <= c3_bypass && c4_start && !c4_start_long && c3_payload && collected_total >= 7'd4;
         c4_compare_payload <= !selected_collecting || completes;
         c4_relock <= relock_early;
         c4_late_candidate <= late_candidate;
-        c4_base_state <= c3_start ? stored_word[30:0] : selected_state;
+        c4_base_state <= c3_start ? stored_word[30:0] : c5_relock_missed && c5_chan == c3_chan ? c5_relock_state : selected_state;
         c4_use_c5 <= c3_start ? record_c4 : c3_bypass && c4_checked;
         c4_relock_state <= relock_state;
         c4_zero_seed <= zero_seed;
@@ -611,20 +631,25 @@ module rx_checker #(
         c4_stamp <= c3_stamp;
     end
 
+    // A payload beat right behind a short start beat that relocks one stage late collects its seed.
+    wire seed_late = c5_relock_missed && c4_follows_short;
+
     // The class and the verdict of an end beat three cycles ahead arrive only now, and either can
     // still make this start beat relock. They enter a few control bits, which keeps them off the
     // state path.
     wire c4_relock_final = c4_start && (c4_relock || !class_in_order || (c4_late_candidate && c7_failed));
-    wire c4_use_relock = c4_completes || c4_relock_long || (c4_start_long && !class_in_order) || (c4_late_long && c7_failed);
-    wire c4_compare = c4_checked && (c4_start ? !c4_relock_final || c4_start_long : c4_compare_payload);
+    wire c4_use_relock = c4_completes || c4_relock_long || (c4_start_long && !class_in_order) || (c4_late_long && c7_failed)
+                      || (c5_relock_missed && c4_seed_completes);
+    wire c4_compare_late = seed_late ? c4_seed_completes : c4_compare_payload;
+    wire c4_compare = c4_checked && (c4_start ? !c4_relock_final || c4_start_long : c4_compare_late);
 
-    assign c4_collecting_final = c4_start ? c4_relock_final && !c4_start_long : c4_collecting_next;
+    assign c4_collecting_final = c4_start ? c4_relock_final && !c4_start_long : seed_late ? !c4_seed_completes : c4_collecting_next;
     assign c4_writes_back_final = c4_start ? header_writes_back : c4_writes_back;
     assign c4_write_back = c4_end && c4_writes_back_final;
     assign c4_lock = !c4_collecting_final;
 
     // EXPANSION
-    wire [30:0]  state_in = c4_use_relock ? c4_relock_state : c4_use_c5 ? c5_state : c4_base_state;
+    wire [30:0]  state_in = c4_use_relock ? c4_relock_state : c4_use_c5 ? c5_state_final : c4_base_state;
     wire [255:0] expected_bits;
     wire [286:0] sequence_run;
 
@@ -658,6 +683,46 @@ module rx_checker #(
         end
     end
 
+    // RELOCKED START BEAT
+    // The second header after an end beat in C6 is checked both ways, since the verdict comes too
+    // late for the state mux. Its seed bits match by construction, so only bits 31 to 191 can differ.
+    wire [191:0] relock_bits;
+    reg  [30:0]  relock_state_out;
+
+    generate
+        for (position = 0; position < 192; position = position + 1) begin : RELOCK_RUN
+            if (position < 30) begin : SEED
+                assign relock_bits[position] = c4_payload_data[position];
+            end else if (position == 30) begin : NEWEST
+                assign relock_bits[position] = c4_payload_data[position] || c4_zero_seed;
+            end else begin : RUN
+                assign relock_bits[position] = relock_bits[position-31] ^ relock_bits[position-28];
+            end
+        end
+    endgenerate
+
+    always @(*) begin : RELOCK_WINDOW
+        integer index;
+        integer position_index;
+
+        relock_state_out = 31'd0;
+        for (index = 4; index <= 24; index = index + 1) begin
+            for (position_index = 0; position_index < 31; position_index = position_index + 1) begin
+                relock_state_out[position_index] = relock_state_out[position_index] | (c4_count_onehot[index] & relock_bits[8*index-1-position_index]);
+            end
+        end
+    end
+
+    reg [160:0] relock_errors;
+
+    always @(*) begin : RELOCK_COMPARE
+        integer index;
+
+        for (index = 31; index < 192; index = index + 1) begin
+            relock_errors[index-31] = (c4_payload_data[index] ^ relock_bits[index]) && c4_byte_mask[index/8];
+        end
+    end
+
     // COMPARE
     reg  [255:0] bit_mask;
     wire [255:0] zero_seed_guard = c4_zero_seed && c4_use_relock ? 256'd1 << (8'd30 - {3'd0, c4_seed_offset, 3'd0}) : 256'd0;
@@ -677,6 +742,7 @@ module rx_checker #(
         for (slot = 0; slot < CHANNELS; slot = slot + 1) begin : CONTEXT
             localparam [4:0] INDEX = slot;
             wire        write_here = c4_valid && c4_chan == INDEX;
+            wire        fix_here = c5_relock_missed && c5_chan == INDEX;
             reg         open;
             reg         first;
             reg [7:0]   stream;
@@ -710,6 +776,11 @@ module rx_checker #(
                 end
                 if (write_here && c4_checked) begin
                     state <= state_out;
+                end else if (fix_here) begin
+                    state <= c5_relock_state;
+                end
+                if (!write_here && fix_here && c5_relock_short) begin
+                    collecting <= 1'b1;
                 end
             end
 
@@ -783,8 +854,6 @@ module rx_checker #(
     // C5 PRBS WRITE-BACK, POPCOUNT
     reg         c5_checked;
     reg         c5_start;
-    reg         c5_end;
-    reg [4:0]   c5_chan;
     reg         c5_mismatch;
     reg [255:0] c5_errors;
 
@@ -808,11 +877,20 @@ module rx_checker #(
         c5_state <= state_out;
         c5_mismatch <= c4_mismatch;
         c5_errors <= errors;
+        c5_relock_short <= !c4_start_long;
+        c5_relock_state <= relock_state_out;
+        c5_relock_errors <= relock_errors;
     end
+
+    // A relock found one stage late replaces the beat's errors and end state here.
+    wire [255:0] c5_errors_final = c5_relock_missed ? {64'd0, c5_relock_errors, 31'd0} : c5_errors;
+
+    assign c5_state_final = c5_relock_missed ? c5_relock_state : c5_state;
+    assign c5_lock_final = c5_lock && !missed_short;
 
     assign prbs_write_enable = clearing || c5_write_back;
     assign prbs_write_address = clearing ? clear_address : c5_stream;
-    assign prbs_write_data = clearing ? 32'd0 : {c5_lock, c5_state};
+    assign prbs_write_data = clearing ? 32'd0 : {c5_lock_final, c5_state_final};
 
     reg [8*6-1:0] quad_ones;
 
@@ -820,8 +898,8 @@ module rx_checker #(
         integer index;
 
         for (index = 0; index < 8; index = index + 1) begin
-            quad_ones[6*index +: 6] = {2'd0, byte_ones(c5_errors[32*index +: 8])} + {2'd0, byte_ones(c5_errors[32*index+8 +: 8])}
-                                    + {2'd0, byte_ones(c5_errors[32*index+16 +: 8])} + {2'd0, byte_ones(c5_errors[32*index+24 +: 8])};
+            quad_ones[6*index +: 6] = {2'd0, byte_ones(c5_errors_final[32*index +: 8])} + {2'd0, byte_ones(c5_errors_final[32*index+8 +: 8])}
+                                    + {2'd0, byte_ones(c5_errors_final[32*index+16 +: 8])} + {2'd0, byte_ones(c5_errors_final[32*index+24 +: 8])};
         end
     end
 
@@ -864,7 +942,7 @@ module rx_checker #(
         c6_follows <= c6_checked && c6_chan == c5_chan;
         c6_follows_second <= c7_checked && c7_chan == c5_chan;
         c6_record_stream <= c5_stream;
-        c6_record_word <= {c5_lock, c5_state};
+        c6_record_word <= {c5_lock_final, c5_state_final};
     end
 
     // A frame sum keeps 17 bits and a sticky overflow bit, so that saturation stays out of the loop.
@@ -899,6 +977,17 @@ module rx_checker #(
     wire        margin_carry = margin_rows[9:0] + margin_rows[19:10] >= 10'd512;
     wire        over_threshold = !margin[17] || (margin[17:9] == 9'h1ff && margin_carry);
     wire        fail = over_threshold || overflow_in || c6_mismatch;
+
+    // LATE RELOCK
+    // The end beat in C6 is the one the C4 header's candidate flag looked at, and its verdict goes
+    // to one flop only.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            c5_relock_missed <= 1'b0;
+        end else begin
+            c5_relock_missed <= c4_second_candidate && !c4_relock_final && c6_end && fail;
+        end
+    end
 
     generate
         for (slot = 0; slot < CHANNELS; slot = slot + 1) begin : SUM

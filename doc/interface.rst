@@ -374,8 +374,8 @@ The verdict is known three cycles after the end beat, which is too late for a fr
 A failed verdict of frame *F* therefore makes a relock of the stream pending from the second frame that starts after *F*'s end beat on.
 The first frame that starts after *F*'s end beat is checked from *F*'s end state as usual, whatever its class, and fails too in most cases.
 Each failed verdict counts on its own, whatever the frame's class, so two failures in a row make the two frames after them relock.
-``THRESHOLD`` applies to frames whose end beat arrives after its write's done status can be captured, and one whose end beat arrives while the write is in flight, or in the 11 ``core_clk`` cycles before its update, may use either value.
-The verdict samples ``THRESHOLD`` 8 to 11 cycles after the end beat arrives, the upper figure including a cycle for the checker's clock gate to open and one beat of +100 ppm drift waiting ahead of it in the FIFO.
+``THRESHOLD`` applies to frames whose end beat arrives after its write's done status can be captured, and one whose end beat arrives while the write is in flight, or in the 5 ``core_clk`` cycles before its update, may use either value.
+The verdict samples ``THRESHOLD`` 9 to 11 cycles after the end beat arrives, the upper figure for an end beat that waits behind one beat of +100 ppm drift or arrives alone at a stopped checker.
 A frame's byte count and bit errors saturate at 131,071, so a frame with no end beat that runs on fails on length and adds at most 131,071 bit errors.
 
 Counters
@@ -458,7 +458,6 @@ A write completes before its done status can be captured, so the next command se
 A write of ``THRESHOLD`` or of a channel register (``RX_CONTROL``, ``TX_CONTROL``, ``TX_LENGTH``, ``TX_INSERT``) takes effect at the seventh rising edge of ``core_clk`` after the ``ring_clk`` edge that takes its update, counting the first ``core_clk`` edge later than that one (where the two edges coincide, the synchronizer may take one edge more).
 A counter read waits for a cycle in which the receive datapath leaves the counter memory's read port free.
 At +100 ppm such a cycle comes within 2,048 cycles (two idle periods of the receive bus), because a beat waiting in the elastic FIFO can fill one idle cycle.
-After a burst that began while no receive channel was enabled, the wait for the checker's clock gate can fill one more, and the bound is 3,072 cycles.
 
 Counter address: bits 9:8 select the counter (0 ``LOST``, 1 ``LATE``, 2 ``DUPLICATE``, 3 ``BIT_ERRORS``) and bits 7:0 the stream.
 Bits 11:10 are ignored.

@@ -590,7 +590,7 @@ The receive wake removes that edge:
 - The wake is ORed in after the enable registers, so the gate passes the first edge after the pointer is seen, and that edge pops the first entry exactly as if the gate had been open.
   A registered wake would need a lead of one edge, which a late wake sample and an early pointer sample can take away.
 
-- A lone beat may be missed by the wake, which only delays its pop by one edge, and the idle cycle after it makes up for that edge if a burst follows.
+- A lone beat is popped one edge late, since its one-cycle wake has ended before its pointer is seen, and the idle cycle after it makes up for that edge if a burst follows.
 
 So a burst into a stopped receive side uses at most five entries, as with the gate open, and six remain enough.
 The bench runs ``fifo`` at +100 and -100 ppm keep the receive bus at full rate with one idle cycle in 1,024 and find ``OVERFLOW`` at zero.

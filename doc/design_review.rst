@@ -79,8 +79,8 @@ Second review
      - ``ring`` (poll during a read and clear, update while busy)
    * - ``ring_rst_n`` asserts just before the core latches the address of a pending read and clear. Some command bits clear before the edge and some after, so another stream is cleared. ``rx_rst_n`` likewise clears the Gray write pointer while the checker samples it.
      - high
-     - Each side acts on the other's word only three cycles after its toggle, watching a synchronized copy of the other side's reset, and drops it if that asserts. The FIFO pointers are reset only by the core reset, on both sides, while nothing pops.
-     - ``resets`` (ring reset during a pending read and clear, receive reset in mid-traffic)
+     - Each side acts on the other's word only three cycles after its toggle, watching a synchronized copy of the other side's reset, and drops it if that asserts. The FIFO pointers are reset only by the core reset, on both sides, while nothing pops, and the receive reset reaches the FIFO only through ``beat_valid``, which samples it on ``rx_clk`` edges (Found after release 1.0).
+     - ``resets`` (ring reset during a pending read and clear, receive reset in mid-traffic and in a beat on every cycle)
    * - A stream that must relock gets an 8-byte start beat, which holds only the header. The seed is taken from unused data lanes and the perfect payload counts about half its bits in error.
      - high
      - A relocking frame takes its first 31 payload bits in whichever beats they arrive.
@@ -297,8 +297,9 @@ The layout of ``make signoff`` on a clean clone of ``64130cf`` (runs/closure.rst
 Review of release 1.1
 ---------------------
 
-Transmit error insertion (``TX_INSERT``, ``doc/interface.rst``, Error insertion) changes the register map and the generator's gated logic, so its specification and the patch's plan (``doc/plan.rst``, Error insertion (release 1.1)) were reviewed against the requirements before the RTL was written, by working cases through the release 1.0 RTL cycle by cycle.
+Transmit error insertion (``TX_INSERT``, ``doc/interface.rst``, Error insertion) changes the register map and the generator's gated logic, so its specification and its plan (``doc/plan.rst``, Error insertion (release 1.1)) were reviewed against the requirements before the RTL was written, by working cases through the release 1.0 RTL cycle by cycle.
 The specification and the plan were then fixed as below.
+The rows marked ECO concern the functional ECO on release 1.0's layout, which was not released (commit ``1ac8492``), and do not apply to release 1.1's new layout.
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +325,23 @@ The specification and the plan were then fixed as below.
      - low
      - The interface says the insertion stays pending.
      - ``insert``
-   * - The ECO's sign-off configuration had no ``[frozen]`` table.
+   * - ECO: its sign-off configuration had no ``[frozen]`` table.
      - medium
      - ``signoff/wadebridge_bert_insert.toml`` has ``[frozen]`` against release 1.0's final database, keeping ports, pins, pin order, outline, placement and the clock tree, with the added flops and removed cone cells as listed exceptions. ``equiv`` proves the logic against the patched synthesis.
      - sign-off ``frozen`` and ``equiv`` of release 1.1
-   * - The ECO did not rewrite the chain list, so the scan flush and the floorplan check would read release 1.0's chain lengths. The plan allowed a configuration leaf for a flag, which would never be cleared once the ring command ends.
+   * - ECO: it did not rewrite the chain list, so the scan flush and the floorplan check would read release 1.0's chain lengths. The plan allowed a configuration leaf for a flag, which would never be cleared once the ring command ends.
      - medium
      - The ECO writes the chain list again, and every new flop is a generator register on a leaf of the generator's gated clock.
      - ``make scan-flush``, ``make check-floorplan-final`` and ``make clock-report`` on the release 1.1 database, ``equiv``
    * - An RTL and a bench that both read "first payload bit" as the most significant bit (``tx_data[71]``) would pass together.
      - medium
-     - The bench change is a patch of its own, written from the interface by an engineer who did not write the RTL, and a planted fault moves the inverted bit to ``tx_data[71]``.
-     - ``insert``, and the planted fault ``insert_mask_bit_71`` of release 1.1's configuration, which the bench catches
+     - The bench change was written from the interface by an engineer who did not write the RTL, and a planted fault moves the inverted bit to ``tx_data[71]``.
+     - ``insert``, and the planted fault ``insert_mask_bit_71`` of the sign-off configuration, which the bench catches
 
-Status after release 1.1's sign-off run
----------------------------------------
+Status after the unreleased ECO's sign-off run
+----------------------------------------------
 
-From ``make signoff-insert`` at ``c3a9491`` (runs/signoff_result.rst):
+From ``make signoff-insert`` at ``c3a9491``, on the ECO's RTL and layout (runs/eco_insert.rst, The run of record):
 
 .. list-table::
    :header-rows: 1
@@ -351,12 +352,44 @@ From ``make signoff-insert`` at ``c3a9491`` (runs/signoff_result.rst):
    * - Release 1.1: a write to a disabled channel, the write edge, the relock note, resets alone
      - ``insert``, and the planted faults of the new logic
      - passed; all 21 planted faults fail the bench (``insert_read_any_channel`` since the reads of every channel beside a pending insertion were added)
-   * - Release 1.1: ``[frozen]``
+   * - ECO: ``[frozen]``
      - sign-off ``frozen`` and ``equiv``
      - passed: ports, pins, pin order, outline, placement and clock tree kept, 32 cells removed and 14 flops added as listed
-   * - Release 1.1: chain list and clock leaves
+   * - ECO: chain list and clock leaves
      - ``make scan-flush``, ``make check-floorplan-final``, ``make clock-report`` on release 1.1's database, ``equiv``
      - passed. The run at ``63bbc49`` had failed chain balance (13 of the 14 new flops in chain 5) and clock-pin slew (182 ps at tt on a leaf with four new flops). The ECO now cuts the ``core_clk`` chains again to 1,025 and 1,026 flops and gives each new flop the leaf with the lowest predicted slew, and sign-off ``clocks`` reads 143.2 ps
    * - Release 1.1: ``tx_data[71]`` in place of ``tx_data[64]``
      - ``insert_mask_bit_71``
      - caught by the bench
+
+Found after release 1.0
+-----------------------
+
+These defects were found after release 1.0's sign-off, in RTL that the unreleased ECO kept.
+Each case was added to a bench run before its mend, and release 1.1 carries the mends.
+The results of the four cases are in ``doc/verification.rst`` (Defects found after release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - No receive channel is enabled and the FIFO has drained, so the checker's gate is closed. A burst arrives, and the gate, opened only through its registered enable, pops the first beat one ``core_clk`` edge later than an open gate. Where both pointer crossings also take their later edge, the burst fills all six entries and its seventh beat is dropped.
+     - high
+     - ``beat_valid`` crosses into ``core_clk`` through a two-flop synchronizer (the receive wake), which is ORed after the enable registers of the checker and macro gates, so the gate passes the edge that pops the first entry.
+     - ``idle`` (bursts into an idle receive side with ``rx_clk`` edges on ``core_clk`` edges)
+   * - ``rx_rst_n`` falls near an ``rx_clk`` edge in traffic. The synchronized receive reset cleared ``beat_valid``, the FIFO's write enable, at once, so some pointer flops and entry gates could take the edge's write while others missed it. A beat was then delivered twice, or the first beat after the release lost.
+     - medium
+     - ``beat_valid`` takes ``rx_valid`` and the synchronized receive reset level on each ``rx_clk`` edge and is cleared only by the core reset, with the write pointers, so the fall is resolved in that one flop.
+     - ``resets`` (a receive reset a quarter period after and 100 ps before an edge, in a beat on every cycle) for the beat before the fall, and a delay simulation for the skew
+   * - ``ring_rst_n`` asserts after the update of a read and clear and before its done is set. The counter was already cleared, and the ring reset dropped the value that was read, so the count was lost.
+     - medium
+     - After a read and clear the core waits for the synchronized done bit. If the ring reset comes first, it posts a restore that adds the value read back to the counter.
+     - ``ring`` (ring reset from 0.5 ring cycles after the update to 1.5 cycles before the edge that sets done)
+   * - Frame 1 of a stream fails its verdict, a one-beat frame 2 follows, and frame 3 starts two cycles after frame 1's end beat. Frame 3 is compared in C4 while frame 1's end beat is in C6, before the verdict exists, so it was checked from the old state and not relocked.
+     - medium
+     - C4 also checks such a header as relocked, from its own first 31 payload bits, and C5 takes the relocked errors and state when the verdict has failed.
+     - ``relock`` (frame 3 two cycles behind frame 1's end beat, with and without an idle cycle before it)

@@ -6,32 +6,37 @@ Each copy is an L that wraps its port's OTN mapper, which sits in the notch at t
 The block is built flat in sky130hd with nine SRAM macros inside, and signals use met1 to met4 only.
 The ports themselves are specified in ``doc/interface.rst``.
 
-Release 1.1 is release 1.0 with one functional ECO, transmit error insertion (see `Release 1.1`_).
-Every measured figure of release 1.0 is collected in `Figures of the last run`_, and what release 1.1 changes is in its own section.
+Release 1.1 is a new layout of the block with transmit error insertion and mends of four defects of release 1.0 (see `Release 1.1`_).
+The measured figures in `Figures of release 1.0's layout`_ are those of release 1.0.
 
 Release 1.1
 -----------
 
 Release 1.1 adds the register ``TX_INSERT`` (0x400 + *c*), with which software inverts exactly one payload bit on a transmit channel, and ``ID`` reads 0x57420101 instead of 0x57420100.
 ``doc/interface.rst`` (Error insertion) gives the behaviour and every outcome where an insertion meets another request.
-It was made as an ECO on release 1.0's signed-off layout, so for integration:
-
-- Ports, pin shapes and positions, pin order, outline, orientation, keep-outs, supplies and the clock and reset scheme are those of release 1.0, and sign-off's ``frozen`` check holds them to release 1.0's final database.
-- No placed cell of release 1.0 moved or changed size. The ECO removed the 32 cells of the three replaced next-state cones and added the new cones beside the generator's select stage, the transmit output registers and the configuration read register, with buffers in front of new loads on old nets (runs/eco_insert.rst).
-- The 14 new flops are generator registers, each on an existing leaf of the generator's gated clock. They join the ``core_clk`` chains beside the nearest chained flop, and the ``core_clk`` chains are then cut again at their ends, so that they hold 1,025 or 1,026 flops instead of 1,024 or 1,025. 25 flops change chain, and the chain list view changes with them. The scan ports and the chain limit of 1,100 flops are unchanged.
-- Every view is built again from release 1.1's final database (``make views-insert``, into ``build/views_insert``): GDS, LEF, netlists, SPEF, Liberty models, SDC, chain list and clock report, and read back against flat timing as for release 1.0. The LEF describes the same pins and obstructions as release 1.0's.
-- The generator's gate still closes when no transmit channel is enabled, since a disabled channel drops its pending insertion, so the idle power share is unchanged in kind.
-
 The software must read ``ID`` to tell the releases apart: release 1.0 reads 0 at 0x400 to 0x4FF and ignores writes there.
 
-Figures of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1 is built from its own RTL by release 1.0's flow scripts, floorplan, pins and outline, so for integration:
 
-From ``make signoff-insert`` at ``c3a9491`` (runs/signoff_result.rst, runs/eco_insert.rst).
-Every limit of the specification is met: setup +0.042 ns at ss, hold +0.049 ns at ff, no pin over its slew or load limit, and clock-pin slew at most 143.2 ps at tt.
-None of the ECO's changes touches a port: the port budgets, the port register skew (0.14 ns) and hold are those of release 1.0, and the clock report passes with ``core_clk`` at 3.18 ns and 0.44 ns and ``rx_clk`` at 2.56 ns and 0.22 ns at ss.
-Power at tt is 164.4 mW against 164.2 mW (estimates), IR drop 0.04%, and the idle share 6.97%.
-Sign-off ends ``SIGNOFF OPEN`` on one of the ECO's own targets, the setup slack kept from release 1.0 (+0.042 ns against +0.08 ns), which four attempts did not meet, so release 1.1 is not released and release 1.0 is the release to integrate. Release 1.1's views can be used for integration trials, and they replace release 1.0's without any change at the boundary.
+- Ports, pin shapes and positions, pin order, outline, orientations, keep-outs, supplies and the clock and reset scheme are those of release 1.0.
+- Placement and the clock trees are new, so clock insertion, port timing, parasitics and the scan chain list are the new layout's own. A chip that was timed with release 1.0's views must take release 1.1's views and be timed again.
+- The twelve scan chains keep their clocks, ports and limit of 1,100 flops, and the chain list gives their new lengths and order.
+
+Release 1.1 mends these defects of release 1.0, which an integrator of release 1.0 must allow for (``doc/design_review.rst``, Found after release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect in release 1.0
+     - avoided in release 1.0 by
+   * - A burst of beats that arrives while no receive channel is enabled and the FIFO is empty can lose its seventh beat, counted in ``OVERFLOW``, depending on the phase of ``rx_clk`` against ``core_clk``.
+     - keeping a receive channel enabled while the mapper may send beats
+   * - A fall of ``rx_rst_n`` near an ``rx_clk`` edge during traffic can deliver a beat twice or lose the first beat after the release.
+     - letting ``rx_rst_n`` fall only while ``rx_valid`` is 0 at the ``rx_clk`` edges just before and just after the fall
+   * - A ring reset while a read and clear is in flight can clear the counter and drop the value it read, so the count is lost.
+     - asserting ``ring_rst_n`` only after the read and clear's done status has been captured
+   * - After a failed verdict, a frame of the stream that starts two cycles after the failed frame's end beat (behind a one-beat frame of the same stream) is not relocked, and counts false bit errors.
+     - nothing that integration controls, since it depends on the traffic alone
 
 Views
 -----
@@ -69,7 +74,7 @@ The model has no driving cell in it, so the chip's own driver is counted once.
 
 Note that ``write_timing_model`` sets the SDC's derates aside and gives an output one clock-to-output table for both the early and the late path.
 The models are therefore as the block times without on-chip variation, and an output's early time reads late.
-The read-back states both effects at every port, and the chip must keep them as margin on the port budgets (`Figures of the last run`_).
+The read-back states both effects at every port, and the chip must keep them as margin on the port budgets (`Figures of release 1.0's layout`_).
 The SRAM has a typical Liberty view only, so every figure through a macro, at ss and ff in particular, is an estimate.
 
 Outline
@@ -237,7 +242,7 @@ For ``core_clk`` the chip's tree must reach the mapper's request and beat flops 
 The block's own port registers lie close to that mean, and their spread (the port register skew) is given with the mean arrivals.
 
 The chip's tree for ``core_clk`` ends at the block's pin, and the block's insertion comes on top of it.
-The per-region insertion and skew are in `Figures of the last run`_.
+The per-region insertion and skew are in `Figures of release 1.0's layout`_.
 
 Supplies
 --------
@@ -264,7 +269,7 @@ We estimate the strap share for straps fed at their ends only, with the block's 
 - a north-arm strap runs 1,310.3 um, 23.3 ohm, and fed from the west only it drops I x R / 2;
 - each net has about 191,000 um of strap, 48 straps in the south arm and 49 in the north arm, so a south-arm strap carries 1.38% and a north-arm strap 0.69% of the block's current.
 
-Both kinds of strap then drop about the same, and the result at the last run's power is in `Figures of the last run`_.
+Both kinds of strap then drop about the same, and the result at release 1.0's power is in `Figures of release 1.0's layout`_.
 
 Resets and test
 ---------------
@@ -296,21 +301,21 @@ A reset of one side alone is safe at any time, with the effects listed in ``doc/
 In ``shift`` both are 1, every clock runs at 25 MHz (40 ns), the clock gates pass the clock through their test pin and the raw resets bypass their synchronizers.
 Each chain stays inside one clock domain, so the chip must supply ``rx_clk`` and ``ring_clk`` at 25 MHz in ``shift`` as well.
 
-Every flop but the synchronizer stages is on one of 12 chains: 9 on ``core_clk`` of 1,024 or 1,025 flops, 2 on ``rx_clk`` of 948 or 949 and 1 on ``ring_clk`` of 167.
-A load at 25 MHz takes 1,025 cycles, 41 us.
-The chain list of each layout, with the shift order, is ``wadebridge_bert_scan_chains.txt`` of that layout's views.
+Every flop but the synchronizer stages is on one of 12 chains of at most 1,100 flops: 9 on ``core_clk``, 2 on ``rx_clk`` and 1 on ``ring_clk``.
+The chain list of each layout, with the lengths and the shift order, is ``wadebridge_bert_scan_chains.txt`` of that layout's views.
 
 Power
 -----
 
-Power figures are in `Figures of the last run`_, per port and for the card's four ports.
+Power figures are in `Figures of release 1.0's layout`_, per port and for the card's four ports.
 The block is idle when no channel is enabled on either side and the receive bus is idle, and its clock gates then hold its regions still.
 Every power figure includes the SRAMs through their typical view and is an estimate.
 
-Figures of the last run
------------------------
+Figures of release 1.0's layout
+-------------------------------
 
-The figures below come from ``make signoff`` on a clean clone of commit ``64130cf`` (``runs/signoff_result.rst``, ``runs/closure.rst``, ``runs/eco_passes.rst``), the layout of release 1.0.
+The figures below are those of release 1.0's layout, from ``make signoff`` on a clean clone of commit ``64130cf`` (``runs/closure.rst``, ``runs/eco_passes.rst``).
+They do not carry over to release 1.1, whose placement and clock trees are new.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,7 +460,8 @@ Supplies and power
 Scan chains
 ~~~~~~~~~~~
 
-The layout has chains 0 to 8 on ``core_clk`` with 1,024 flops (chain 8 1,025), chains 9 and 10 on ``rx_clk`` with 948 and 949, and chain 11 on ``ring_clk`` with 167, every flop but the synchronizer stages.
+Release 1.0's layout has chains 0 to 8 on ``core_clk`` with 1,024 flops (chain 8 1,025), chains 9 and 10 on ``rx_clk`` with 948 and 949, and chain 11 on ``ring_clk`` with 167.
+A load at 25 MHz takes 1,025 cycles, 41 us.
 
 Timing model margins
 ~~~~~~~~~~~~~~~~~~~~
@@ -502,15 +508,15 @@ Inputs agree with flat timing to within 0.1 ps, and every port lies within the r
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-Release 1.0 is signed off: ``make signoff`` ends ``SIGNOFF PASS`` for it, and setup, hold, the port budgets and the port register skew are met in both modes at every corner. Release 1.1 meets the same limits, and is open only on its ECO's kept-slack target (see `Figures of release 1.1`_).
-The worst setup slack is +0.087 ns at ss (generator frame state), the worst hold slack +0.064 ns at ff, the worst clock pin slew 142.8 ps at tt, and no pin is over its slew or load limit at any corner.
+Release 1.0 is signed off: ``make signoff`` ends ``SIGNOFF PASS`` for it, and setup, hold, the port budgets and the port register skew are met in both modes at every corner.
+The worst setup slack is +0.087 ns at ss (generator frame state), the worst hold slack +0.064 ns at ff (removal +0.049 ns), the worst clock pin slew 142.8 ps at tt, and no pin is over its slew or load limit at any corner.
+Release 1.1's layout is not signed off yet, so release 1.0 is the release to integrate.
 
 Open items
 ----------
 
-- The setup margin at ss is thin (+0.087 ns): the generator's frame-state and the checker's context-state paths run about twenty stages and are launched 0.27 to 0.34 ns later than they are captured, and the ECO closed them by resizing. A change that reroutes the generator or checker region needs the ECO again.
+- In release 1.0's layout the setup margin at ss is thin (+0.087 ns). The generator's frame-state and the checker's context-state paths run about twenty stages and are launched 0.27 to 0.34 ns later than they are captured, and the closure ECO (``make eco``) closed them by resizing.
 - The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
 - The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.
-- Any later ECO routes ``rx_clk`` again: on release 1.0's final database alone, with no change, the detailed router finds about 55 spacing violations of the clock tree's non-default rule that sign-off's DRC does not, reroutes those nets and leaves ``rx_clk``'s port unconnected. Both ECOs catch this with their open-net check and route the net again (runs/eco_insert.rst). The cause inside the router was not found.
-- Release 1.1's ECO routed 30 clock nets again that it did not change (``rx_clk``, ``rx_clk_regs``, ``ring_clk``'s root, the FIFO entry clocks and ten nets of the generator, checker and configuration trees), for the same spacing reading. Against release 1.0, their sinks moved by -5.8 to +17.8 ps at ss and -1.1 to +4.1 ps at ff (runs/eco_insert.rst, Rerouted nets). Release 1.1's sign-off and views are taken on the routed result, so its figures include these moves, but a chip that closed timing on release 1.0's views must take release 1.1's views again. Holding such nets' wires in an incremental route needs a router setting that does not exist, and is open.
-- Release 1.1's ECO keeps a copy of parts of the generator's select logic and of the register decode beside the original cells, where the new netlist's cones had no proved twin in release 1.0, so the block has some duplicate logic that a new synthesis would share.
+- An incremental route can break ``rx_clk``. On release 1.0's final database, with no change, the detailed router finds about 55 spacing violations of the clock tree's non-default rule that sign-off's DRC does not, reroutes those nets and leaves ``rx_clk``'s port unconnected. The closure ECO checks every net for an open and routes such a net again (runs/eco_insert.rst, The rx_clk port). The cause inside the router was not found.
+- The items of the unreleased ECO at ``1ac8492`` (30 clock nets routed again, duplicate select and decode logic) do not apply to release 1.1's new layout (runs/eco_insert.rst, Rerouted nets).

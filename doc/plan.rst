@@ -259,9 +259,7 @@ At a frame's end its stream's next sequence number and PRBS state are written ba
 Error insertion (release 1.1)
 -----------------------------
 
-Release 1.1 adds ``TX_INSERT`` (``doc/interface.rst``, Error insertion) as an ECO on the signed-off layout of release 1.0.
-The RTL change is the patch ``eco/tx_insert_rtl.patch`` and the bench change, written from the interface by an engineer who did not write the RTL, is ``eco/tx_insert_bench.patch``.
-``make eco-source`` applies both to a copy of ``rtl/`` and ``tb/``, so the files of release 1.0 stay as they were.
+Release 1.1 adds ``TX_INSERT`` (``doc/interface.rst``, Error insertion) in ``config_registers`` and ``generator``.
 
 - ``config_registers`` decodes page 4 (``0x400`` + *c*, *c* below ``CHANNELS``) and drives ``insert_request[c]`` as a combinational decode of the write cycle (``write_now``), so the flag is set at the same edge *w* as the other channel registers.
   Its read multiplexer returns ``insert_pending[c]`` in bit 0 for page 4, and ``BLOCK_ID`` becomes 0x57420101.
@@ -279,14 +277,13 @@ The flags are therefore not added to ``generator_busy``, and a pending insertion
 
 The change adds 14 flops (12 flags and two pipeline bits) and changes the next-state logic of three existing registers: ``tx_data[0]``, ``tx_data[64]`` and bit 0 of the configuration read register.
 The page-4 read is ORed in beside the channel read multiplexer rather than added to it.
-That multiplexer is a chain of priority stages in the synthesized netlist, and with twelve more stages the first ECO trial gave a chain of 75 gates into bit 0 that missed setup by 0.53 ns at ss.
-The layout ECO (``flow/eco_insert.tcl``) starts from release 1.0's final database, copies the fan-in cones of the new and changed registers from the synthesis of the patched RTL, removes the old cones' cells that nothing else reads, places the new cells in free sites beside the cells they connect to, and routes the changed nets incrementally.
-All 14 new flops are generator registers, so each is a scan flop on the nearest leaf of the generator's gated clock, and joins the ``core_clk`` chain whose flop lies nearest, right after that flop.
-The ECO writes the chain list again, which the scan flush, the floorplan check and the chain view read.
-The nine ``core_clk`` chains hold 1,024 flops (chain 8 1,025), so a chain stays under its limit of 1,100 even if every new flop joins it.
-The ECO has its own sign-off configuration, ``signoff/wadebridge_bert_insert.toml``, with the same locked limits and a ``[frozen]`` table against release 1.0's final database.
-It keeps ports, pins, pin order, outline, placement and the clock tree, with the added flops and the removed cone cells listed as exceptions.
-The logic is not kept, since the change is functional, and ``equiv`` proves the final netlist against the synthesis of the patched RTL instead.
+That multiplexer is a chain of priority stages in the synthesized netlist, and with twelve more stages a trial on release 1.0's layout gave a chain of 75 gates into bit 0 that missed setup by 0.53 ns at ss.
+
+Release 1.1 is a new layout, built from ``rtl/`` by the flow of release 1.0 on its floorplan, pins and outline.
+Placement, the clock trees and the scan chains are made afresh, so the new flops are placed, clocked and chained like every other flop.
+The change was first made from the patches in ``eco/`` as a functional ECO on release 1.0's final database (``flow/eco_insert.tcl``, ``signoff/wadebridge_bert_insert.toml``).
+That ECO kept +0.042 ns of release 1.0's setup slack at ss against its target of +0.08 ns and was never released (runs/eco_insert.rst, What is open and why).
+Its files stay in the tree outside the build and CI, and run at commit ``1ac8492``.
 
 Ring node and command handshake
 -------------------------------
@@ -388,7 +385,7 @@ The stitch script writes the chain list (chain, clock, position, instance) besid
 
    * - chains
      - clock
-     - flops per chain
+     - flops per chain in release 1.0's layout
    * - 0 to 8
      - ``core_clk``, through the four regional gates and the ungated branch
      - 1,024
@@ -399,9 +396,10 @@ The stitch script writes the chain list (chain, clock, position, instance) besid
      - ``ring_clk``
      - 167
 
-Every flop but the synchronizer stages is on a chain: 9,216 ``core_clk`` flops, 1,897 ``rx_clk`` flops (1,614 of them in the FIFO's six entries) and 167 ``ring_clk`` flops.
+Every flop but the synchronizer stages is on a chain, in release 1.0's layout 9,216 ``core_clk`` flops, 1,897 ``rx_clk`` flops (1,614 of them in the FIFO's six entries) and 167 ``ring_clk`` flops.
 With twelve scan ports, a limit of 1,000 flops a chain would need thirteen chains, so the limit is 1,100, which full scan meets with nine, two and one chains.
-The longest chain grows from 922 to 1,024 flops, which lengthens a shift load at 25 MHz from 36.9 to 41.0 us.
+In release 1.0 the longest chain grew from 922 to 1,024 flops, which lengthened a shift load at 25 MHz from 36.9 to 41.0 us.
+Release 1.1's chains are cut in the same way from its own placement, with its added flops among them.
 Each chain's ends are gated by ``scan_en``: ``scan_in`` reaches the first flop through an AND gate, and the last flop reaches ``scan_out`` through another, so the chains are constant in functional operation and ``scan_out`` stays at 0 there.
 
 Clock gating
@@ -509,7 +507,7 @@ Floorplan
 The die is drawn as an L: a box of 2,661.12 um square less the northeast quarter, a notch of 1,330.56 um square where the mapper sits.
 The die covers 5.311 mm\ :sup:`2` and its core 5.200 mm\ :sup:`2`.
 The outline was fixed from the routed cell area at RTL freeze (see below).
-After placement on it (commit ``a095d7e``), 0.612 mm\ :sup:`2` of cells and taps and 1.716 mm\ :sup:`2` of macros fill 44.8% of the L, and the clock trees, repairs and antenna diodes add the rest before routing ends.
+After release 1.0's placement on it (commit ``a095d7e``), 0.612 mm\ :sup:`2` of cells and taps and 1.716 mm\ :sup:`2` of macros fill 44.8% of the L, and the clock trees, repairs and antenna diodes add the rest before routing ends.
 
 .. list-table::
    :header-rows: 1
@@ -544,11 +542,11 @@ Signals use met1 to met4.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``f462a80``, the last change to ``rtl/``.
-The first full pass called for no RTL change: both modes met setup and hold at every corner, and the bench reaches 98.9% of lines and 97.8% of branches, which ``make ci`` checks on every landing.
+Release 1.0's RTL was frozen at commit ``f462a80``.
+Its first full pass called for no RTL change: both modes met setup and hold at every corner, and the bench reached 98.9% of lines and 97.8% of branches, which ``make ci`` checks on every landing.
 Any later RTL change needs a reason from a report, a review or a failing test.
 
-The routed cell area of the second full pass (``make signoff``, runs/signoff_result.rst) is 668,676 um\ :sup:`2` of cells and taps, clock tree, repair buffers and antenna diodes included, with 1,716,413 um\ :sup:`2` of macros.
+The routed cell area of the second full pass (``make signoff``, runs/second_pass.rst) is 668,676 um\ :sup:`2` of cells and taps, clock tree, repair buffers and antenna diodes included, with 1,716,413 um\ :sup:`2` of macros.
 That was 49.5% of the first L's core.
 At the planned 46% the core must cover 5.185 mm\ :sup:`2`.
 With the same margins from die to core (10.12 um at the sides, 10.88 um at top and bottom) and the notch a quarter of the box, the box side is 2,661.12 um, a whole number of row pitches from the present one.
@@ -570,7 +568,15 @@ With the same margins from die to core (10.12 um at the sides, 10.88 um at top a
      - 45.9%
 
 The flow builds the frozen outline from commit ``af5ebba`` on.
-Full scan, the SRAM input drivers, the ``test_mode`` buffers and the inverter trees were added after the freeze, and their cells count against the same outline.
+Full scan, the SRAM input drivers, the ``test_mode`` buffers and the inverter trees were added after the freeze, and their cells count against the same outline, as do release 1.1's additions.
+
+Release 1.1's RTL is the one in ``rtl/``.
+It adds error insertion (commit ``a49c09d``) and mends four defects of release 1.0, each found by a bench test that fails before the mend (doc/design_review.rst, Found after release 1.0):
+
+- the receive wake, so that a burst into a stopped receive side keeps its seventh beat (Elastic FIFO depth)
+- ``beat_valid`` in ``rx_capture``, which samples the receive reset on ``rx_clk`` edges (Clocks, resets and modes)
+- the restore of a read and clear whose result a ring reset drops (Ring node and command handshake)
+- the relock of a header two cycles behind a failed frame's end beat (Checker pipeline)
 
 Elastic FIFO depth
 ------------------

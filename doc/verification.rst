@@ -34,7 +34,7 @@ Bench runs
      - the generator's frames against the model, rotations of two to seven channels with one stream each, one and two foreign beats after a header, a shared stream, re-enabling a channel whose first stream has a write-back in flight
    * - ``relock``
      - failed verdicts on all 256 streams with the stream's next header before, on and after the cycle the verdict lands, two failures in a row, seeds split over several beats, the relock of a frame starting two cycles after a failed frame's end beat behind a one-beat frame, and with an idle cycle before it
-   * - ``insert`` (release 1.1)
+   * - ``insert``
      - ``TX_INSERT`` on the start, middle and last beat of a frame on every channel, each outcome of the interface's table, the write at the edge of use swept over eight offsets, the relock case and exact ``BIT_ERRORS`` counts in loopback, and ``ID``
 
 The checker's latency assertions can still fire at the first clock edge of an RTL simulation that starts from random register values with ``core_rst_n`` already low at time zero (``+verilator+rand+reset+2``, seed 8 of the ``workload`` run).
@@ -108,20 +108,53 @@ The idle run's receive bus carries random data with ``rx_valid`` low, which ``rx
 Release 1.1
 -----------
 
-Release 1.1's bench is release 1.0's with ``eco/tx_insert_bench.patch`` applied (``make eco-source``), written from the interface by an engineer who did not write the RTL patch.
-Every run of release 1.0 is kept, ``ID`` is expected as 0x57420101, and the ``insert`` run is added, so the bench has twelve runs.
+Release 1.1's bench is ``tb/`` itself.
+It is release 1.0's bench with the ``insert`` run added and ``ID`` expected as 0x57420101 (``eco/tx_insert_bench.patch``, taken in at ``a49c09d``), and with the four cases below.
 The bench's transmit model checks every valid beat, and allows a difference from the PRBS31 sequence only in the first payload bit (``tx_data[64]`` on a start beat, ``tx_data[0]`` otherwise) of the beat that the model expects to carry an insertion.
 It predicts the write edge as the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes the update.
 
+Defects found after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases were added to existing runs for defects of release 1.0 (``doc/design_review.rst``, Found after release 1.0).
+With the bench of ``e7d589b`` on the RTL of ``a49c09d``, which has release 1.0's receive, ring and checker logic, these four runs fail and the other eight pass.
+All twelve pass on the RTL of ``e7d589b``, in 24.1 s of simulation (``signoff run --only lock,design,bench``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - result before the mend
+   * - ``idle``
+     - the rest of an open 640-byte frame of stream 60, then 12 beats above ``CHANNELS``, in bursts while no receive channel is enabled, with ``rx_clk`` edges on ``core_clk`` edges
+     - the seventh beat of each burst dropped (``BIT_ERRORS`` 1428, ``OVERFLOW`` 1, ``BAD_CHANNEL`` 11)
+   * - ``resets``
+     - one-beat frames of streams 246 and 247 in every ``rx_clk`` cycle, with ``rx_rst_n`` falling a quarter period after an edge and 100 ps before one
+     - the beat captured before the fall lost (``LOST`` 9 for 8, and 10)
+   * - ``ring``
+     - a read and clear of ``LOST`` of stream 40 (5), with ``ring_rst_n`` asserted from 0.5 ring cycles after the update to 1.5 cycles before the edge that sets done
+     - ``LOST`` read 0 for a ring reset 1.5 ring cycles or more after the update
+   * - ``relock``
+     - frame 1 fails on length, a one-beat frame 2 follows, and frame 3 starts two cycles after frame 1's end beat on a new sequence, with and without an idle cycle before it
+     - ``BIT_ERRORS`` of stream 50 raised by 426 without the idle cycle
+
+The zero-delay bench shows only the beat lost before the fall.
+The repeat and the loss after the release come from skew in the FIFO's write enable, which only a delay simulation of ``rx_capture``, the reset synchronizers and ``elastic_fifo`` showed (commit ``660ca23``).
+
+Models and faults
+~~~~~~~~~~~~~~~~~
+
 Release 1.0 listed one gap: a relocking frame that ends before its 31 seed bits.
 The specification says that the stream's next frame relocks, while both bench models kept the old stored state.
-Both models were corrected (``model/bert_model.py``, and the bench's model in the patch), ``model/make_cases.py`` writes the scenario ``short_seed`` (``tests/cases/short_seed_*.hex``), and the ``errors`` run of release 1.1 replays it on streams 40 to 44.
+Both models were corrected (``model/bert_model.py`` and the bench's model), ``model/make_cases.py`` writes the scenario ``short_seed`` (``tests/cases/short_seed_*.hex``), and the ``errors`` run replays it on streams 40 to 44.
 Release 1.0's RTL already passes it, so the gap was in the models, and no RTL change followed.
-Regenerating the vectors left every earlier file in ``tests/cases/`` unchanged, and release 1.0's bench still passes.
+Regenerating the vectors left every earlier file in ``tests/cases/`` unchanged.
 
-Mutants and coverage were run on the patched RTL with ``signoff run signoff/wadebridge_bert_insert.toml --only coverage,mutants`` at ``85ec04f``, and again in the sign-off runs at ``63bbc49`` and ``c3a9491``: coverage passed (98.9% of lines, 97.8% of branches), and 26 of 30 mutants and 19 of 20 in control logic were caught.
-That draw placed no mutant in the new logic, so the new logic has planted faults of its own in the configuration of release 1.1 (``[[fault]]``, from ``tests/cases/insert_faults/``).
-Each changes one term, constant, operator or stage of the insertion logic in the patched copy, and the bench must fail on it: 21 faults, one for each term of the flag's next state, the request decode, the page-4 read, the select stage, the output stage and the mask (``tx_data[71]`` in place of ``tx_data[64]`` among them).
+Mutants and coverage were run on the unreleased ECO's RTL (release 1.0 with insertion) with ``signoff run signoff/wadebridge_bert_insert.toml --only coverage,mutants`` at ``85ec04f``, and again in the sign-off runs at ``63bbc49`` and ``c3a9491``: coverage passed (98.9% of lines, 97.8% of branches), and 26 of 30 mutants and 19 of 20 in control logic were caught.
+That draw placed no mutant in the insertion logic, so it has planted faults of its own, now in the main configuration ``signoff/wadebridge_bert.toml`` (``[[fault]]``, from ``tests/cases/insert_faults/``).
+Each changes one term, constant, operator or stage of the insertion logic in ``rtl/``, and the bench must fail on it: 21 faults, one for each term of the flag's next state, the request decode, the page-4 read, the select stage, the output stage and the mask (``tx_data[71]`` in place of ``tx_data[64]`` among them).
+No run of coverage, mutants or these faults on the mended RTL is recorded yet, and each fault's script still changes exactly one line of it.
 The first run of these faults, with the first version of the ``insert`` run, left four passing.
 One of them, the select stage's enable term removed, is caught now by the disable sweep around the edge of use, which was added to the ``insert`` run for it.
 In the sign-off run at ``63bbc49``, 20 of the 21 faults failed the bench.

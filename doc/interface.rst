@@ -591,6 +591,6 @@ Ports, frames and every other register are the same in both.
 This document describes release 1.1, and release 1.0 differs from it in four more ways:
 
 - A burst of more than six beats into a receive side with no channel enabled can lose its seventh beat.
-- A receive beat taken in the two ``rx_clk`` cycles before ``rx_rst_n`` falls may be lost, and a receive reset in traffic can deliver an old beat again.
+- A receive beat presented in the two ``rx_clk`` cycles before ``rx_rst_n`` falls may be lost, and a receive reset in traffic can deliver an old beat again or lose the first beat after the release.
 - A read and clear whose result a ring reset drops leaves its counter cleared.
 - A start beat two cycles behind the end beat of a failed frame, with one header between, is not relocked.

@@ -17,9 +17,8 @@ module rx_capture (
     output reg  [255:0] beat_data
 );
 
-    // The receive reset is sampled as data and never clears beat_valid directly. beat_valid is the
-    // FIFO's write enable, and a clear near an edge could let some pointer flops and entry gates
-    // take a write that others miss, so it is cleared only with the write pointers.
+    // beat_valid is the FIFO's write enable, so it changes only on an rx_clk edge. An asynchronous
+    // clear near an edge could let some pointer flops and entry gates take a write that others miss.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             beat_valid <= 1'b0;

@@ -53,12 +53,6 @@ module wadebridge_bert #(
         .reset_out_n (core_reset_n)
     );
 
-    reset_synchronizer u_reset_rx (
-        .clock       (rx_clk),
-        .reset_in_n  (rx_rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (rx_reset_n)
-    );
 
     reset_synchronizer u_reset_ring (
         .clock       (ring_clk),
@@ -72,6 +66,15 @@ module wadebridge_bert #(
         .reset_in_n  (core_rst_n),
         .test_mode   (test_mode),
         .reset_out_n (fifo_write_reset_n)
+    );
+
+    // The receive reset only stops the capture of new beats, so it crosses as a level into
+    // rx_clk and never clears a flop of the write side.
+    synchronizer u_sync_receive_reset (
+        .clock    (rx_clk),
+        .reset_n  (fifo_write_reset_n),
+        .data_in  (rx_rst_n),
+        .data_out (rx_reset_n)
     );
 
     // Each level is cleared by the other side's raw reset, so a reset shorter than a cycle of this clock is still seen.

@@ -82,18 +82,9 @@ to = ["u_reset_core.stage_first", "u_reset_core.stage_second", "u_reset_fifo_wri
 reason = "the core reset asserts at once and is released through synchronizers in the core and rx_clk domains, and is seen by the ring side through a synchronizer"
 
 [[crossing]]
-scheme = "reset"
-modes = ["func"]
+scheme = "synchroniser"
 from = ["rx_rst_n"]
-to = ["u_reset_rx.stage_first", "u_reset_rx.stage_second"]
-reason = "the receive reset asserts at once and is released through its own synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rx_rst_n"]
-to = ["u_rx_capture.beat_valid"]
-reason = "the receive reset clears u_reset_rx at once, and its output is sampled as data by the single flop beat_valid, the FIFO write enable, which rx_rst_n does not clear; a fall near an rx_clk edge only decides whether that edge's beat is taken, and every flop and entry gate behind beat_valid sees its resolved value at the next edge"
+reason = "the receive reset crosses as a level into a two-flop synchronizer on rx_clk, whose output gates the capture of new beats; it clears no flop, so the FIFO write enable and pointers change only on rx_clk edges"
 
 [[crossing]]
 scheme = "reset"

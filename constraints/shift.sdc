@@ -68,10 +68,9 @@ foreach {chains outside} [list $core_chains $core_outside $rx_chains $rx_outside
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous to every clock, so it has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
-# In shift the raw rx_rst_n bypasses its synchronizer, whose stages it still
-# clears, and reaches the data input of beat_valid, which takes its scan input
-# instead. It is held inactive while the chains shift, so its paths keep only a
-# bound of half a shift cycle.
+# rx_rst_n reaches only the first stage of its synchronizer. It is held
+# inactive while the chains shift, so its paths keep only a bound of half a
+# shift cycle.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rx_rst_n]
 # rx_rst_n is asynchronous to rx_clk, so it has no hold requirement.
 set_false_path -hold -from [get_ports rx_rst_n]

@@ -79,7 +79,7 @@ Second review
      - ``ring`` (poll during a read and clear, update while busy)
    * - ``ring_rst_n`` asserts just before the core latches the address of a pending read and clear. Some command bits clear before the edge and some after, so another stream is cleared. ``rx_rst_n`` likewise clears the Gray write pointer while the checker samples it.
      - high
-     - Each side acts on the other's word only three cycles after its toggle, watching a synchronized copy of the other side's reset, and drops it if that asserts. The FIFO pointers are reset only by the core reset, on both sides, while nothing pops, and the receive reset reaches the FIFO only through ``beat_valid``, which samples it on ``rx_clk`` edges (Found after release 1.0).
+     - Each side acts on the other's word only three cycles after its toggle, watching a synchronized copy of the other side's reset, and drops it if that asserts. The FIFO pointers are reset only by the core reset, on both sides, while nothing pops, and the receive reset reaches the FIFO only as a level through a two-flop synchronizer on ``rx_clk``, which gates ``beat_valid`` (Found after release 1.0).
      - ``resets`` (ring reset during a pending read and clear, receive reset in mid-traffic and in a beat on every cycle)
    * - A stream that must relock gets an 8-byte start beat, which holds only the header. The seed is taken from unused data lanes and the perfect payload counts about half its bits in error.
      - high
@@ -383,8 +383,8 @@ The results of the four cases are in ``doc/verification.rst`` (Defects found aft
      - ``idle`` (bursts into an idle receive side with ``rx_clk`` edges on ``core_clk`` edges)
    * - ``rx_rst_n`` falls near an ``rx_clk`` edge in traffic. The synchronized receive reset cleared ``beat_valid``, the FIFO's write enable, at once, so some pointer flops and entry gates could take the edge's write while others missed it. A beat was then delivered twice, or the first beat after the release lost.
      - medium
-     - ``beat_valid`` takes ``rx_valid`` and the synchronized receive reset level on each ``rx_clk`` edge and is cleared only by the core reset, with the write pointers, so the fall is resolved in that one flop.
-     - ``resets`` (a receive reset a quarter period after and 100 ps before an edge, in a beat on every cycle) for the beat before the fall, and a delay simulation for the skew
+     - ``rx_rst_n`` crosses as a level into a two-flop synchronizer on ``rx_clk``, declared as a synchroniser crossing in the sign-off configuration. ``beat_valid`` takes ``rx_valid`` and its output on each edge and is cleared only by the core reset, with the write pointers.
+     - ``resets`` (a receive reset a quarter period after and 100 ps before an edge, in a beat on every cycle), for the beats before and just after the fall
    * - ``ring_rst_n`` asserts after the update of a read and clear and before its done is set. The counter was already cleared, and the ring reset dropped the value that was read, so the count was lost.
      - medium
      - After a read and clear the core waits for the synchronized done bit. If the ring reset comes first, it posts a restore that adds the value read back to the counter.

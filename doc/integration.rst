@@ -274,7 +274,8 @@ Both kinds of strap then drop about the same, and the result at release 1.0's po
 Resets and test
 ---------------
 
-Each reset asserts asynchronously and is released inside the block on the second rising edge of its own clock.
+Each reset is released inside the block on the second rising edge of its own clock.
+The core and ring resets assert asynchronously, and the receive reset stops receive beats from the third ``rx_clk`` edge after it falls.
 The synchronizers need their clocks running, so the chip must run all three clocks while the resets are released.
 
 .. list-table::

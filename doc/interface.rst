@@ -548,7 +548,8 @@ The bits of a register that are not listed read 0.
 Resets
 ------
 
-Each reset input asserts asynchronously and is released inside the block through a synchronizer of its own clock, two rising edges after the input rises.
+Each reset input is released inside the block through a synchronizer of its own clock, two rising edges after the input rises.
+The core and ring resets assert asynchronously, and the receive reset acts on ``rx_clk`` edges as the table below gives.
 Transfers presented in those two cycles are ignored, and the first one taken is on the third rising edge after the release.
 
 .. list-table::
@@ -557,7 +558,7 @@ Transfers presented in those two cycles are ignored, and the first one taken is 
    * - reset alone
      - effect
    * - ``rx_rst_n``
-     - Receive beats on ``rx_clk`` rising edges after ``rx_rst_n`` falls are ignored until the release, although a beat on the first edge after the fall may still be taken when the fall comes less than a setup time before that edge. Every beat taken before the fall is written to the FIFO and checked, and no beat is delivered twice. Frames cut short by the reset stay open until their channel's next start beat cuts them.
+     - Receive beats on the first two ``rx_clk`` rising edges after ``rx_rst_n`` falls are still taken, and from the third edge on they are ignored until the release. When the fall comes less than a setup time before an edge, the beat on the third edge may be taken too. Every beat taken is written to the FIFO and checked, and no beat is delivered twice. Frames cut short by the reset stay open until their channel's next start beat cuts them.
    * - ``core_rst_n``
      - Every register and counter of the core returns to its reset value, the FIFO is emptied on both sides, and ``tx_valid`` is 0. After the release the block clears its memories for 256 cycles, and ``STATUS`` shows ready when that ends. Receive beats are dropped until then. A ring command in flight is dropped with error = 1.
    * - ``ring_rst_n``
@@ -591,6 +592,6 @@ Ports, frames and every other register are the same in both.
 This document describes release 1.1, and release 1.0 differs from it in four more ways:
 
 - A burst of more than six beats into a receive side with no channel enabled can lose its seventh beat.
-- A receive beat presented in the two ``rx_clk`` cycles before ``rx_rst_n`` falls may be lost, and a receive reset in traffic can deliver an old beat again or lose the first beat after the release.
+- Receive beats are ignored from the first ``rx_clk`` edge after ``rx_rst_n`` falls, a beat presented in the two cycles before the fall may be lost, and a receive reset in traffic can deliver an old beat again or lose the first beat after the release.
 - A read and clear whose result a ring reset drops leaves its counter cleared.
 - A start beat two cycles behind the end beat of a failed frame, with one header between, is not relocked.

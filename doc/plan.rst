@@ -353,7 +353,7 @@ The crossings are the FIFO's Gray pointers and drop count, the receive wake, the
      - level only, for the ring side's refusal and drop
    * - ``rx_rst_n``
      - ``rx_clk``
-     - level only, sampled by ``beat_valid`` in ``rx_capture``
+     - level only, through ``u_sync_receive_reset`` (two flops, cleared by the core reset) into ``beat_valid`` in ``rx_capture``
    * - ``ring_rst_n``
      - ``ring_clk``
      - the ring side of ``ring_node``
@@ -362,9 +362,10 @@ The crossings are the FIFO's Gray pointers and drop count, the receive wake, the
      - level only, for the core side's drop
 
 A receive reset alone stops new beats at ``rx_capture`` and leaves the FIFO pointers alone.
-``beat_valid`` takes ``rx_valid`` and the synchronized receive reset level on each ``rx_clk`` edge and is never cleared by the receive reset itself.
-It is the FIFO's write enable, so every pointer flop and entry gate sees it change on the same edge, and a reset near an edge cannot let one of them take a write that another misses.
-A fall of ``rx_rst_n`` close to an edge is resolved in that one flop, which we declare as a crossing in the sign-off configuration.
+``rx_rst_n`` crosses as a level into the two-flop synchronizer ``u_sync_receive_reset`` on ``rx_clk``, and ``beat_valid`` takes ``rx_valid`` and its output on each ``rx_clk`` edge.
+Beats on the first two edges after the fall are therefore still taken, and the third may be taken too when the fall comes within a setup time of an edge.
+The receive reset clears no flop, and ``beat_valid`` is the FIFO's write enable, so every pointer flop and entry gate sees it change on the same edge and none can take a write that another misses.
+A fall of ``rx_rst_n`` close to an edge is resolved in the synchronizer's first stage, which we declare as a synchroniser crossing in the sign-off configuration.
 The pointers and ``beat_valid`` are reset only by the core reset, the pointers on both sides, while the core is in reset and pops nothing.
 So no running logic ever samples a pointer, or the enable that moves one, that a reset has just changed.
 
@@ -574,7 +575,7 @@ Release 1.1's RTL is the one in ``rtl/``.
 It adds error insertion (commit ``a49c09d``) and mends four defects of release 1.0, each found by a bench test that fails before the mend (doc/design_review.rst, Found after release 1.0):
 
 - the receive wake, so that a burst into a stopped receive side keeps its seventh beat (Elastic FIFO depth)
-- ``beat_valid`` in ``rx_capture``, which samples the receive reset on ``rx_clk`` edges (Clocks, resets and modes)
+- the receive reset, which reaches ``beat_valid`` in ``rx_capture`` only through a two-flop synchronizer on ``rx_clk`` (Clocks, resets and modes)
 - the restore of a read and clear whose result a ring reset drops (Ring node and command handshake)
 - the relock of a header two cycles behind a failed frame's end beat (Checker pipeline)
 

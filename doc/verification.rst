@@ -27,7 +27,7 @@ Bench runs
    * - ``ring``
      - the register map, saturating event counts, reserved commands, an update while busy, reads and clears during counting polled with no-operations, counter reads under full traffic, a ring reset 0.5 to 10.5 ring cycles after the update of a read and clear (the counter must keep its value)
    * - ``resets``
-     - each reset alone in mid-traffic with an access in the first cycle after it, a receive reset falling a quarter period after an edge and 100 ps before one in a beat on every cycle (no beat repeated, none lost before the fall or after the release), reset values, counters and locks after a quiet core reset, the first frame of all 256 streams after a core reset
+     - each reset alone in mid-traffic with an access in the first cycle after it, a receive reset falling a quarter period after an edge and 100 ps before one in a beat on every cycle (beats on the first two edges after the fall taken, no beat repeated, none lost outside the window), reset values, counters and locks after a quiet core reset, the first frame of all 256 streams after a core reset
    * - ``idle``
      - every transmit channel disabled while sending, a receive channel disabled inside a frame, an idle window, traffic on disabled channels, the rest of an open frame and 12 beats above ``CHANNELS`` in bursts into an idle receive side with ``rx_clk`` edges on ``core_clk`` edges (no overflow), re-enable
    * - ``rotation``
@@ -131,7 +131,7 @@ All twelve pass on the RTL of ``e7d589b``, in 24.1 s of simulation (``signoff ru
      - the seventh beat of each burst dropped (``BIT_ERRORS`` 1428, ``OVERFLOW`` 1, ``BAD_CHANNEL`` 11)
    * - ``resets``
      - one-beat frames of streams 246 and 247 in every ``rx_clk`` cycle, with ``rx_rst_n`` falling a quarter period after an edge and 100 ps before one
-     - the beat captured before the fall lost (``LOST`` 9 for 8, and 10)
+     - the beat captured before the fall lost, and the beats on the first two edges after it ignored (``LOST`` 11 for 8, and 12 for 9 or 8)
    * - ``ring``
      - a read and clear of ``LOST`` of stream 40 (5), with ``ring_rst_n`` asserted from 0.5 ring cycles after the update to 1.5 cycles before the edge that sets done
      - ``LOST`` read 0 for a ring reset 1.5 ring cycles or more after the update

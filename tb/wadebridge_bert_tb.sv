@@ -190,6 +190,13 @@ module wadebridge_bert_tb;
     if (!rx_rst_n) rx_edges <= 0;
     else if (rx_edges < 3) rx_edges <= rx_edges + 1;
 
+  // A fall of rx_rst_n stops the beats only from the third rising edge after it.
+  int rx_edges_low = 3;
+
+  always @(posedge rx_clk or posedge rx_rst_n)
+    if (rx_rst_n) rx_edges_low <= 0;
+    else if (rx_edges_low < 3) rx_edges_low <= rx_edges_low + 1;
+
   // MODELS
   receive_model rx_model = new(16);
   transmit_model tx_model = new(16);
@@ -429,7 +436,7 @@ module wadebridge_bert_tb;
       rx_chan = b.chan;
       rx_bytes = b.size;
       rx_data = b.data;
-      if (rx_rst_n && rx_edges >= 2) begin
+      if (rx_rst_n ? rx_edges >= 2 : rx_edges_low < 2) begin
         rx_taken++;
         if (core_live) rx_model.beat(b);
         else if (counted_anyway(b)) fail("bench sent a counted beat while the core was not ready");
@@ -1834,9 +1841,9 @@ module wadebridge_bert_tb;
   endtask
 
   // One-beat frames of one stream with consecutive sequence numbers, a beat in every rx_clk cycle, so LOST counts
-  // exactly the beats that were not taken and a repeated beat shows as late or duplicate. Every beat sampled
-  // before rx_rst_n falls is checked, and none from the fall until the third edge after the release. Where the
-  // fall comes within a setup time of an edge, that edge's beat may be taken or not.
+  // exactly the beats that were not taken and a repeated beat shows as late or duplicate. Beats on the first two
+  // edges after rx_rst_n falls are still checked, and none from the third until the third edge after the release.
+  // Where the fall comes within a setup time of an edge, the third edge's beat may be taken too.
   task automatic rx_reset_in_traffic(int stream, real fall_after_edge, bit exact, string what);
     longint ignored_before;
     longint ignored;
@@ -1849,7 +1856,7 @@ module wadebridge_bert_tb;
     @(posedge rx_clk);
     #(fall_after_edge);
     rx_rst_n = 0;
-    repeat (6) @(negedge rx_clk);
+    repeat (8) @(negedge rx_clk);
     @(posedge rx_clk);
     #(rx_period / 4);
     rx_rst_n = 1;
@@ -1864,9 +1871,9 @@ module wadebridge_bert_tb;
                    rx_model.counters[stream][COUNTER_LOST], ignored);
     end else begin
       checks++;
-      if (values[COUNTER_LOST] != ignored && values[COUNTER_LOST] != ignored + 1)
+      if (values[COUNTER_LOST] != ignored && values[COUNTER_LOST] != ignored - 1)
         fail($sformatf("%s: LOST of stream %0d is %0d, expected %0d or %0d", what, stream, values[COUNTER_LOST],
-                       ignored, ignored + 1));
+                       ignored, ignored - 1));
       else rx_model.counters[stream][COUNTER_LOST] = values[COUNTER_LOST];
     end
     expect_count($sformatf("%s: LATE of stream %0d", what, stream), values[COUNTER_LATE], 0);
@@ -1891,14 +1898,9 @@ module wadebridge_bert_tb;
     wait_core(1500);
 
     // receive reset alone
-    // Three idle cycles go ahead of the assertion, because it is open which earlier beats reach the FIFO.
-    @(negedge rx_clk);
-    rx_hold = 1;
-    repeat (3) @(negedge rx_clk);
     @(posedge rx_clk);
     #(rx_period / 4);
     rx_rst_n = 0;
-    rx_hold = 0;
     repeat (12) @(negedge rx_clk);
     rx_hold = 1;
     @(posedge rx_clk);

@@ -70,11 +70,9 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # rx_rst_n is asynchronous, but its only load is the first stage of a
 # synchronizer on rx_clk, so it takes the receive bus's arrival and its path
-# is timed like a receive input.
+# is timed like a receive input, hold included.
 set_input_delay {*}$rx_outside -max 20.0 [get_ports rx_rst_n]
 set_input_delay {*}$rx_outside -min 0.0 [get_ports rx_rst_n]
-# rx_rst_n is asynchronous to rx_clk, so it has no hold requirement.
-set_false_path -hold -from [get_ports rx_rst_n]
 # In shift the raw ring_rst_n bypasses its synchronizers and reaches every
 # register that it resets. It is held inactive while the chains shift, so its
 # paths keep only a bound of half a shift cycle.

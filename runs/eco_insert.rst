@@ -535,7 +535,7 @@ Setup itself is met, and the worst path of the run of record is release 1.0's, f
 Four attempts were made: the run at ``63bbc49`` (-0.245 ns, new cones unrepaired), the run at ``ee00f1d`` (+0.072 ns, clock-pin slew missed), the run of record at ``c3a9491`` (+0.042 ns, every other figure met) and the run at ``071b88b`` (release 1.0's paths kept at +0.087 ns as predicted, but the new cones' own paths at -0.016 ns, with slew misses and 547 cells added).
 What limits it is that the new cones read the generator's select logic, whose paths have about 0.3 ns of slack: taking its nets loads them, and copying them gives the new paths no more slack than the old ones have. Neither release 1.0's cells nor the RTL may change in this ECO.
 A fifth attempt was not run. Keeping the read chain's twins (their slack counted only on paths that remain) and putting each flag on a leaf clocked later could lift the new paths, but the copies of the select logic alone took the fourth attempt past two more of the ECO's targets (547 cells added against 520, and 751 nets changed before the router's own 267 against 880 rerouted), so a run that met the slack target would miss those.
-The miss stands in ``signoff/pending``, and release 1.1 is not released, since a release run allows no open item.
+The miss stood in ``signoff/pending`` while the ECO was the way to release 1.1, and the ECO was not released, since a release run allows no open item. Release 1.1 is now a new layout (runs/release_1_1.rst), and the row is gone with the ECO's configuration from the build.
 
 The whole run from a clean checkout
 -----------------------------------

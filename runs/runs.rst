@@ -450,3 +450,23 @@ Columns that a run did not reach are empty.
      - 0
      - 46.0%
      - ``eco_insert.rst``, ``signoff_result.rst``
+   * - release 1.1's first layout from ``rtl/`` (``TX_INSERT`` and the four mends), ``make gds``, 8 threads; stopped by the flow's setup check in detailed placement on the unconstrained synchronizer input of ``rx_rst_n``
+     - ``fb67751``
+     - detailed placement
+     - -0.08
+     - -0.88
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - the same with ``rx_rst_n`` timed as a receive input; global-route repair stopped to free the machine for CI
+     - ``fb67751``, constraints of ``1a407f1``
+     - global route
+     - -0.18 after the tree, -1.54 at global route, -0.72 when stopped
+     - -0.99 after the tree
+     - +0.04 after the tree
+     - 0
+     -
+     - 45.3%
+     - ``release_1_1.rst``

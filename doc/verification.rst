@@ -33,7 +33,7 @@ Bench runs
    * - ``rotation``
      - the generator's frames against the model, rotations of two to seven channels with one stream each, one and two foreign beats after a header, a shared stream, re-enabling a channel whose first stream has a write-back in flight
    * - ``relock``
-     - failed verdicts on all 256 streams with the stream's next header before, on and after the cycle the verdict lands, two failures in a row, seeds split over several beats, the relock of a frame starting two cycles after a failed frame's end beat behind a one-beat frame, and with an idle cycle before it
+     - failed verdicts on all 256 streams with the stream's next header before, on and after the cycle the verdict lands, two failures in a row, seeds split over several beats, the relock of a frame starting two cycles after a failed frame's end beat behind a one-beat frame, and with an idle cycle before it, and back to back with that frame's start beat at every size from 8 to 32 bytes, with one bit error past its seed and one in the next frame's first 31 payload bits
    * - ``insert``
      - ``TX_INSERT`` on the start, middle and last beat of a frame on every channel, each outcome of the interface's table, the write at the edge of use swept over eight offsets, the relock case and exact ``BIT_ERRORS`` counts in loopback, and ``ID``
 

@@ -2419,6 +2419,8 @@ module wadebridge_bert_tb;
     relock_after_short_frame(1);
     relock_after_short_frame(0);
     check_stream(50);
+    relock_start_sizes(60);
+    relock_start_sizes(160);
     check_events();
   endtask
 
@@ -2461,6 +2463,67 @@ module wadebridge_bert_tb;
     expect_count($sformatf("%s: frames relocked in the bench model", what), rx_model.frames_relocked - relocked, 2);
     read_counter(50, COUNTER_BIT_ERRORS, 0, value);
     expect_count($sformatf("%s: BIT_ERRORS added on stream 50", what), value - errors_before, 0);
+  endtask
+
+  // The back-to-back trace above with frame 3's start beat at every size from 8 to 32 bytes, on streams from
+  // first_stream on. Frame 3 has one bit error in its second beat past the seed, and frame 4 continues from frame
+  // 3's end state with one bit error in its first 31 payload bits. A wrong end state of the start beat, a beat
+  // left uncompared or a seed taken twice changes the count of two.
+  task automatic relock_start_sizes(int first_stream);
+    int relocked;
+    logic [31:0] errors_before[HEADER_BYTES:BEAT_BYTES];
+    logic [47:0] words[$];
+    logic [47:0] statuses[$];
+
+    rx_guard_idle = 0;
+    for (int size = HEADER_BYTES; size <= BEAT_BYTES; size++) begin
+      int stream;
+      int chan;
+      int seed_end;
+      logic [31:0] number;
+      byte_queue_t frames[5];
+      beat_queue_t beats;
+
+      stream = first_stream + size - HEADER_BYTES;
+      chan = size % channels;
+      number = rx_model.expected[stream] + 1;
+      errors_before[size] = rx_model.counters[stream][COUNTER_BIT_ERRORS];
+      relocked = rx_model.frames_relocked;
+      frames[0] = source.build(stream, number, 64);
+      frames[1] = source.build(stream, number + 1, 64, 1, 65);
+      frames[2] = source.build(stream, number + 2, 32);
+      frames[3] = source.build(stream, number + 3, 96, 0);
+      frames[4] = source.build(stream, number + 4, 64, 0);
+      seed_end = (size > HEADER_BYTES + 4) ? size : HEADER_BYTES + 4;
+      flip_bits(frames[3], 8 * seed_end, 8 * (size + BEAT_BYTES) - 1, 1);
+      flip_bits(frames[4], 8 * HEADER_BYTES, 8 * HEADER_BYTES + 30, 1);
+      for (int n = 0; n < 5; n++) begin
+        beat_queue_t frame_beats;
+        int sizes[$];
+        if (n == 3) sizes = '{size, BEAT_BYTES};
+        frame_beats = split_frame(frames[n], chan, sizes);
+        foreach (frame_beats[k]) beats.push_back(frame_beats[k]);
+      end
+      foreach (beats[n]) push_beat(beats[n]);
+      settle();
+
+      expect_count($sformatf("frames relocked in the bench model, frame 3 starting with %0d bytes", size),
+                   rx_model.frames_relocked - relocked, 2);
+      expect_count($sformatf("bit errors in the bench model, frame 3 starting with %0d bytes", size),
+                   rx_model.counters[stream][COUNTER_BIT_ERRORS] - errors_before[size], 2);
+    end
+    rx_guard_idle = 1;
+
+    for (int size = HEADER_BYTES; size <= BEAT_BYTES; size++)
+      words.push_back({32'h0, counter_address(first_stream + size - HEADER_BYTES, COUNTER_BIT_ERRORS), CMD_COUNTER});
+    ring_batch(words, statuses);
+    foreach (statuses[n]) begin
+      int stream;
+      stream = first_stream + n;
+      check_status(statuses[n], words[n][15:4], "counter read");
+      expect_equal($sformatf("BIT_ERRORS of stream %0d, frame 3 starting with %0d bytes", stream, n + HEADER_BYTES),
+                   statuses[n][47:16], rx_model.counters[stream][COUNTER_BIT_ERRORS]);
+    end
   endtask
 
   // ERROR INSERTION

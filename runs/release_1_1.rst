@@ -50,9 +50,9 @@ Sign-off's early run then refused the port's hold cut (``port_hold``), and ``509
      - -163.5
      - 1,214 endpoints, no overflow
    * - global route, repair stopped
-     - -0.72
-     - about -100
-     - after 1,800 passes
+     - -0.69
+     - -71.2
+     - after 3,200 passes, 6 buffers removed, 768 gates resized, 104 inserted, 17 cloned
 
 Repair at global route moved the worst endpoint between the checker's ``overflow_count``, ``error_update_valid``, the context state of channels 0, 2 and 10, the error popcount ``c6_quad_ones`` and ``c4_mismatch``, with one generator ``frame_state`` path among them.
 The context state and popcount paths run through the new relock selection of ``d8f9f0c`` (the C5 state and error multiplexers).

@@ -463,7 +463,7 @@ Columns that a run did not reach are empty.
    * - the same with ``rx_rst_n`` timed as a receive input; global-route repair stopped to free the machine for CI
      - ``fb67751``, constraints of ``1a407f1``
      - global route
-     - -0.18 after the tree, -1.54 at global route, -0.72 when stopped
+     - -0.18 after the tree, -1.54 at global route, -0.69 when stopped
      - -0.99 after the tree
      - +0.04 after the tree
      - 0

@@ -18,7 +18,7 @@ Release 1.1 is a new layout built from ``rtl/``, which holds ``TX_INSERT`` and t
 - The first layout run was started at ``fb67751``, whose synthesized netlist is the same as at ``1a407f1`` and ``5093598``, which change only the constraints of ``rx_rst_n``. It used 8 threads (runs/release_1_1.rst):
   - It placed and built the clock tree with setup at -0.18 ns after the tree.
   - At global route it read -1.54 ns over 1,214 endpoints, with no overflow.
-  - Global-route repair was stopped at -0.72 ns to give the machine to CI.
+  - Global-route repair was stopped at -0.69 ns (TNS -71 ns) after 3,200 passes, to give the machine to CI.
   - The worst paths are the checker's new relock paths (context state, error popcount) and its overflow count.
 - Its placed database meets the floorplan and scan targets (``make check-floorplan``: 45.3% utilization over the L, chains of 1,048, 948 and 949, and 167 flops), and ``signoff run --early`` on it passes.
 - Sign-off's ``size`` check on the synthesis of ``fb67751`` passes with 46,341 cells against the bar of 52,500 (35,000 planned).
@@ -41,7 +41,7 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | request to beat | at most 7 cycles | 6 cycles | 6 cycles |
 | single-bit insertion (``TX_INSERT``) | exactly one inverted payload bit per request, outcomes as specified | as specified in every case of the ``insert`` run | none |
 | size | about 35,000 cells (sign-off bar: at most 52,500 synthesized cells), ``CHANNELS`` 12 to 24 | 46,341 cells, sign-off ``size`` passes | 45,231 |
-| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | missed: -0.18 ns after the tree, -0.72 ns in global-route repair (flow's estimate, not sign-off) | +0.087 ns |
+| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | missed: -0.18 ns after the tree, -0.69 ns when global-route repair was stopped (flow's estimate, not sign-off) | +0.087 ns |
 | hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | not reached | +0.049 ns at ff |
 | ``shift`` mode at 25 MHz | slack >= 0 | not reached | met |
 | port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | not reached | met, 0.14 ns |

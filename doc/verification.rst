@@ -44,8 +44,10 @@ The sign-off bench starts from zero values, and the gate-level runs have no asse
 Mutants
 -------
 
-``make ci`` on commit ``6944d13`` (``signoff run --only mutants``) caught 26 of 30 mutants over all modules and 18 of 20 in control logic.
-The survivors are listed with the reason that no port shows them.
+``signoff run --only lock,design,bench,coverage,mutants`` on commit ``03aa7c5`` caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The twelve bench runs take 21.8 to 23.4 s of simulation together.
+The relock run's start beats of 8 to 32 bytes behind a failed frame catch two mutants that had survived, the end state bit of a 29-byte start beat relocked a stage late stuck at 0 and the follow flag of a short start beat stuck at 1.
+The four survivors of the draw over all modules are listed with the reason that no port shows them.
+The two survivors in control logic, ``c4_open_next`` inverted in the search for a stream open on another channel and the two-header term of ``verdict_armed`` stuck at 0, have not been analysed yet.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +55,13 @@ The survivors are listed with the reason that no port shows them.
    * - mutant
      - why it survives
    * - ``rx_checker.v``: bit 6 of the clearing address of the checker's PRBS word stuck at 0
-     - After clearing every window is zero, so a stream's first frame is a lock, which always relocks and writes its PRBS word, and an uncleared word is never read.
+     - After clearing every window is zero, so a stream's first frame is a lock, which always relocks and writes its PRBS word, and an uncleared word is never read. The ``resets`` run locks streams 248 to 251 before a core reset and checks their first frames after it, which this mutant leaves uncleared too.
    * - the clock of FIFO entry 0's write gate inverted
      - The entry captures the same beat half a cycle early, and nothing reads it until the write pointer has passed two synchronizer stages, which zero-delay simulation cannot tell apart.
    * - ``clearing`` inverted in the checker gate's enable
      - The memories are cleared through the macro gate, which has its own clearing term, and every checker register that matters has a reset or a valid bit.
    * - a bit of the random length mask stuck at 0
      - It changes only which lengths are drawn for spans of 1,024 bytes or more, and the specification leaves the distribution open.
-   * - ``ring_node.v``: a bit of the core side's three-cycle wait stuck at 1
-     - The core acts two cycles sooner, which shows only when a ring reset lands in that window, where a write may or may not take effect.
-   * - ``config_registers.v``: the state after a refusal during clearing
-     - The refusal repeats while the command is still valid, and the ring side has already stopped waiting for a result.
 
 Models
 ------

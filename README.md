@@ -57,8 +57,8 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | scan chains | each clock's chains within one flop of each other | placed: ``core_clk`` 1,048 each, ``rx_clk`` 948 and 949 | balanced |
 | utilization over the L | 46 +/- 2% | 45.3% at placement | 45.9% |
 | die area | 7,000,000 to 7,082,000 um2 | 7,081,560 um2 (same outline and pins as release 1.0) | 7,081,560 um2 |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 (``make ci`` function checks at the commit of this README) | 26 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 98.9% and 97.9% | 98.9% and 97.8% |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 (``signoff run --only lock,design,bench,coverage,mutants`` at ``03aa7c5``) | 26 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | 98.9% and 97.9% (the same run) | 98.9% and 97.8% |
 
 ## Hand-off views
 

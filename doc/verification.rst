@@ -152,7 +152,7 @@ Regenerating the vectors left every earlier file in ``tests/cases/`` unchanged.
 Mutants and coverage were run on the unreleased ECO's RTL (release 1.0 with insertion) with ``signoff run signoff/wadebridge_bert_insert.toml --only coverage,mutants`` at ``85ec04f``, and again in the sign-off runs at ``63bbc49`` and ``c3a9491``: coverage passed (98.9% of lines, 97.8% of branches), and 26 of 30 mutants and 19 of 20 in control logic were caught.
 That draw placed no mutant in the insertion logic, so it has planted faults of its own, now in the main configuration ``signoff/wadebridge_bert.toml`` (``[[fault]]``, from ``tests/cases/insert_faults/``).
 Each changes one term, constant, operator or stage of the insertion logic in ``rtl/``, and the bench must fail on it: 21 faults, one for each term of the flag's next state, the request decode, the page-4 read, the select stage, the output stage and the mask (``tx_data[71]`` in place of ``tx_data[64]`` among them).
-Coverage and mutants on the mended RTL are given under Mutants above. No run of these faults on the mended RTL is recorded yet, and each fault's script still changes exactly one line of it.
+Coverage and mutants on the mended RTL are given under Mutants above. ``signoff run --only faults`` at ``b668921`` passed with every one of the 21 faults failing the bench on the mended RTL.
 The first run of these faults, with the first version of the ``insert`` run, left four passing.
 One of them, the select stage's enable term removed, is caught now by the disable sweep around the edge of use, which was added to the ``insert`` run for it.
 In the sign-off run at ``63bbc49``, 20 of the 21 faults failed the bench.

@@ -470,3 +470,13 @@ Columns that a run did not reach are empty.
      -
      - 45.3%
      - ``release_1_1.rst``
+   * - ``.ci/run`` on a clean clone with an empty ``HOME``, 14 threads, 50 minutes: function checks (mutants 26 of 30 and 18 of 20), placement, floorplan check and its bad case, early sign-off, all passed
+     - ``76cabbe``
+     - placement
+     - -0.08
+     - -0.88
+     -
+     -
+     -
+     - 45.3%
+     -

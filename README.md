@@ -21,6 +21,7 @@ Release 1.1 is a new layout built from ``rtl/``, which holds ``TX_INSERT`` and t
   - Global-route repair was stopped at -0.69 ns (TNS -71 ns) after 3,200 passes, to give the machine to CI.
   - The worst paths are the checker's new relock paths (context state, error popcount) and its overflow count.
 - Its placed database meets the floorplan and scan targets (``make check-floorplan``: 45.3% utilization over the L, chains of 1,048, 948 and 949, and 167 flops), and ``signoff run --early`` on it passes.
+- The 21 planted faults of the insertion logic each fail the bench on the mended RTL (``signoff run --only faults`` at ``b668921``).
 - Sign-off's ``size`` check on the synthesis of ``fb67751`` passes with 46,341 cells against the bar of 52,500 (35,000 planned).
 
 Release 1.1 was first made as a functional ECO on release 1.0's layout. That ECO missed its own kept-slack target (+0.042 ns against +0.08 ns) and was never released (runs/eco_insert.rst).
@@ -102,7 +103,7 @@ make ci
 ```
 
 This runs the document pointer check and its bad case, ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
-``.ci/run`` passed on a clean clone of ``36b5162`` with an empty ``HOME``, in 25 minutes on 6 threads beside a sign-off run, and before that on ``02856d3`` in 33 minutes on 12 threads.
+``.ci/run`` passed on a clean clone of ``76cabbe`` with an empty ``HOME``, in 50 minutes on 14 threads, including the mutant check (26 of 30, 18 of 20) and the floorplan check and early sign-off on release 1.1's placement. The commits after it change documents and run records only.
 
 ## Build
 

@@ -326,11 +326,19 @@ puts [format "tree builder leaves: %d split, worst sink slew %.3f ns at ss" $spl
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again before setup and hold are repaired.
+# Setup is repaired here to 0.4 ns inside the clock: on release 1.1's first
+# layout the global route's parasitics made the same paths 1.1 to 1.45 ns
+# slower than the placement estimates (chains of small gates in the generator,
+# the counter lanes and the checker), and the repair after global routing,
+# which works on those parasitics, had then to close all of it.
 set ::clock_tree_built 1
 source constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 0.4
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 
 detailed_placement
 estimate_parasitics -placement

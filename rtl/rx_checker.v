@@ -649,7 +649,15 @@ module rx_checker #(
     assign c4_lock = !c4_collecting_final;
 
     // EXPANSION
-    wire [30:0]  state_in = c4_use_relock ? c4_relock_state : c4_use_c5 ? c5_state_final : c4_base_state;
+    // The state comes from one of four sources, selected in one AND-OR level so that the C5 state
+    // passes no more gates than before the late relock. The late relock flag selects only here and in
+    // a few control terms, which keeps its load small.
+    wire         take_relock = c4_use_relock;
+    wire         take_c5 = !c4_use_relock && c4_use_c5 && !c5_relock_missed;
+    wire         take_c5_relock = !c4_use_relock && c4_use_c5 && c5_relock_missed;
+    wire         take_base = !c4_use_relock && !c4_use_c5;
+    wire [30:0]  state_in = ({31{take_relock}} & c4_relock_state) | ({31{take_c5}} & c5_state)
+                          | ({31{take_c5_relock}} & c5_relock_state) | ({31{take_base}} & c4_base_state);
     wire [255:0] expected_bits;
     wire [286:0] sequence_run;
 
@@ -882,8 +890,9 @@ module rx_checker #(
         c5_relock_errors <= relock_errors;
     end
 
-    // A relock found one stage late replaces the beat's errors and end state here.
-    wire [255:0] c5_errors_final = c5_relock_missed ? {64'd0, c5_relock_errors, 31'd0} : c5_errors;
+    // A relock found one stage late replaces the beat's errors and end state here. Both error
+    // vectors are counted, and the flag selects between the counts, after the adders.
+    wire [255:0] c5_relock_vector = {64'd0, c5_relock_errors, 31'd0};
 
     assign c5_state_final = c5_relock_missed ? c5_relock_state : c5_state;
     assign c5_lock_final = c5_lock && !missed_short;
@@ -892,16 +901,21 @@ module rx_checker #(
     assign prbs_write_address = clearing ? clear_address : c5_stream;
     assign prbs_write_data = clearing ? 32'd0 : {c5_lock_final, c5_state_final};
 
-    reg [8*6-1:0] quad_ones;
+    reg [8*6-1:0] beat_ones;
+    reg [8*6-1:0] relock_ones;
 
     always @(*) begin : QUAD_COUNT
         integer index;
 
         for (index = 0; index < 8; index = index + 1) begin
-            quad_ones[6*index +: 6] = {2'd0, byte_ones(c5_errors_final[32*index +: 8])} + {2'd0, byte_ones(c5_errors_final[32*index+8 +: 8])}
-                                    + {2'd0, byte_ones(c5_errors_final[32*index+16 +: 8])} + {2'd0, byte_ones(c5_errors_final[32*index+24 +: 8])};
+            beat_ones[6*index +: 6] = {2'd0, byte_ones(c5_errors[32*index +: 8])} + {2'd0, byte_ones(c5_errors[32*index+8 +: 8])}
+                                    + {2'd0, byte_ones(c5_errors[32*index+16 +: 8])} + {2'd0, byte_ones(c5_errors[32*index+24 +: 8])};
+            relock_ones[6*index +: 6] = {2'd0, byte_ones(c5_relock_vector[32*index +: 8])} + {2'd0, byte_ones(c5_relock_vector[32*index+8 +: 8])}
+                                      + {2'd0, byte_ones(c5_relock_vector[32*index+16 +: 8])} + {2'd0, byte_ones(c5_relock_vector[32*index+24 +: 8])};
         end
     end
+
+    wire [8*6-1:0] quad_ones = c5_relock_missed ? relock_ones : beat_ones;
 
     // C6 FRAME SUM AND VERDICT
     wire [18*CHANNELS-1:0] error_sum;

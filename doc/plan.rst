@@ -209,7 +209,7 @@ Checker pipeline
      - loop: state from the relock seed, the C5 state of a same-stream end beat, or the stored state; bytes 8 to 31 compared; advance by 8 x (count - 8); a header that may still have to relock is also checked as relocked
      - loop: state from the C5 state of the same channel or the context; compared; advance by 8 x count
    * - C5
-     - error popcount in 32-bit groups; the relocked errors and state taken if the end beat one cycle ahead failed
+     - error popcount in 32-bit groups, of the beat's errors and of the relocked errors; the relocked count and state taken if the end beat one cycle ahead failed
      - the same; an end beat writes its PRBS word back
    * - C6
      - frame sum and verdict registered
@@ -243,7 +243,7 @@ A start beat in C4 in the cycle the verdict is registered still sees it.
 A start beat one cycle ahead of that is compared while the end beat is still in C6, before the verdict exists.
 Such a header is the second after the end beat when another header of the stream came in the cycle between them, as a one-beat frame or as a frame on another channel.
 The verdict cannot drive the state mux without lengthening the compare path, so C4 also checks this header as relocked, from its own first 31 payload bits, and registers those errors and that end state beside the plain ones.
-The failed verdict is registered into one flop, and C5 then takes the relocked errors and state.
+The failed verdict is registered into one flop, and C5 then takes the relocked state and the count of the relocked errors. Both error vectors are counted, and the flop selects between the two counts after the adders, so that its load stays small and it stays off the popcount path.
 The relocked state is written into the channel context in that cycle, and the PRBS word forwarding, the C4 beat of the same channel and the C3 context selection take it from C5 meanwhile.
 A start beat with fewer than 31 payload bits only starts collecting its seed, and its channel's next beats in C2 to C4 see that in the same way.
 

@@ -21,6 +21,7 @@ Release 1.1 is built from its own RTL by release 1.0's flow scripts, floorplan, 
 - Ports, pin shapes and positions, pin order, outline, orientations, keep-outs, supplies and the clock and reset scheme are those of release 1.0.
 - Placement and the clock trees are new, so clock insertion, port timing, parasitics and the scan chain list are the new layout's own. A chip that was timed with release 1.0's views must take release 1.1's views and be timed again.
 - The twelve scan chains keep their clocks, ports and limit of 1,100 flops, and the chain list gives their new lengths and order.
+- Release 1.1's signed-off layout (``make signoff`` at ``10aae57``) has ``core_clk`` insertion 3.15 ns and skew 0.40 ns at ss, ``rx_clk`` 2.60 ns and 0.38 ns, port register skew 0.26 ns, setup slack +0.069 ns at ss and hold slack +0.056 ns at ff, and 168.6 mW at tt (an estimate). Its views carry its own port timing and per-region clock report.
 
 Release 1.1 mends these defects of release 1.0, which an integrator of release 1.0 must allow for (``doc/design_review.rst``, Found after release 1.0):
 

@@ -1,8 +1,8 @@
-Release 1.1, first layout
-=========================
+Release 1.1's layout
+====================
 
 Release 1.1 is built as a new layout from ``rtl/``, which holds ``TX_INSERT`` and the mends of four defects of release 1.0 (doc/design_review.rst, Found after release 1.0).
-The flow, floorplan, pins and outline are release 1.0's, and the first run shows where the new logic costs timing.
+The flow, floorplan, pins and outline are release 1.0's. The first run showed where the new logic costs timing, and the second, after a change to the checker and to the tree step's repair, is the layout of release 1.1.
 
 What went into the RTL
 ----------------------
@@ -56,7 +56,7 @@ Sign-off's early run then refused the port's hold cut (``port_hold``), and ``509
 
 Repair at global route moved the worst endpoint between the checker's ``overflow_count``, ``error_update_valid``, the context state of channels 0, 2 and 10, the error popcount ``c6_quad_ones`` and ``c4_mismatch``, with one generator ``frame_state`` path among them.
 The context state and popcount paths run through the new relock selection of ``d8f9f0c`` (the C5 state and error multiplexers).
-The run was stopped there to free the machine for CI, so there is no routed database, sign-off or view of release 1.1 yet.
+The run was stopped there to free the machine for CI, so it left no routed database.
 
 Checks on the placed database
 -----------------------------
@@ -65,8 +65,94 @@ Checks on the placed database
 - ``signoff run --early``: lock, placement, constrained, exceptions and sdc passed at ``5093598``.
 - The pins, their layers and shapes and the die area of the new floorplan were compared with those of release 1.0's floorplan built at ``8dda645``: all 778 pin shapes and the die are identical.
 
-What is next
-------------
+What followed
+-------------
 
-- The checker's relock selection has to come off the C5 state and popcount paths, for example by registering the relocked errors and state for one more stage, and the run has to be judged again at global route before routing.
-- The ``core_clk`` chains are now 1,048 flops long, within the plan's 1,100.
+- The checker's late relock flag was taken off the wide error and state paths, and the tree step's repair was given a setup margin (Second run).
+- The ``core_clk`` chains are 1,048 flops long, within the plan's 1,100.
+
+Second run
+----------
+
+The first run's paths at global route were read on its tree-step database, globally routed again in a scratch session with the flow's layer settings, which read -1.45 ns (the flow's own figure before repair was -1.54 ns).
+Two causes stood out:
+
+- ``c5_relock_missed``, the flop of the late relock (``d8f9f0c``), drove about 700 loads: the 256 selects of the error vector ahead of the popcount, the C5 state multiplexer, the context fixes and control terms.
+  Its buffer tree took 1.9 ns before the error multiplexer (``c6_quad_ones`` -1.01 ns), and it fed the C4 state select (context state -0.91 ns).
+- Every other path lost 1.1 to 1.45 ns between the placement estimates and the global route's parasitics, on chains of small gates that the tree step's repair had left at 0 to +0.15 ns: the generator's ``frame_number`` and ``loop_number`` (-1.16 ns), the class lane's ``r3_value`` (-1.18 ns) and ``overflow_count`` (-1.45 ns).
+  The launching flops of these paths were also clocked up to 0.42 ns after their capture flops.
+
+What changed
+~~~~~~~~~~~~
+
+- ``5946664``, checker: both error vectors are counted, and the late relock flag selects between the two counts (48 bits) after the adders, where it arrives early.
+  The C4 state source is one AND-OR level of four inputs, so the C5 state passes no more gates than before the late relock.
+  The flag's load fell to about a hundred pins.
+- ``5946664``, flow: the tree step's setup repair aims 0.4 ns inside the clock (``flow/clock_repair.tcl``), so that the chains of small gates reach global routing with some of the margin that its parasitics take.
+- ``10aae57``: the plan's checker pipeline text follows.
+
+The checker's change keeps its function.
+A scratch equivalence run of Yosys (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status -assert``) between ``rx_checker`` before and after ``5946664``, both flattened with ``CHANNELS`` = 12, proved all 8,764 equivalence points.
+The same run with the ``!c5_relock_missed`` term taken out of one select failed with 31 unproven points.
+The bench passed all 17 items on the changed RTL.
+
+The run
+~~~~~~~
+
+``make gds`` at ``10aae57`` from an empty build folder, 8 threads, 143 minutes (beside ``.ci/run`` on 6 threads for its first hour), then ``make eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - note
+   * - detailed placement
+     - -0.01
+     - -0.02
+     - first run -0.08
+   * - after the tree and its repair to 0.4 ns
+     - -0.07
+     - -0.15
+     - hold +0.04; the repair found 876 endpoints inside its margin and resized 1,110 cells (first run -0.18)
+   * - global route, before repair
+     - -0.97
+     - -102.9
+     - 842 endpoints, no overflow (first run -1.54 over 1,214)
+   * - global route, after repair
+     - -0.53
+     - -59.9
+     - 125 endpoints, 487 s of repair (first run -0.69 over 642 when stopped after 1,091 s)
+   * - detailed route, extracted (the ECO's first reading)
+     - -0.11
+     - -1.44
+     - 30 endpoints, hold +0.06, 8 slew pins and 1 load pin over; 0 routing violations
+   * - ECO pass 1
+     - -0.02
+     - -0.02
+     - 1 endpoint; 60 cells resized, 41 pin swaps, 212 nets changed
+   * - ECO pass 2, the result
+     - +0.069
+     - 0
+     - no setup, hold, slew or load miss; 8 cells resized, 15 pin swaps, 52 nets changed
+
+The global route had no overflow (met1 32.7%, met2 36.4%, met3 23.3%, met4 18.3% of the offered tracks), and detailed routing ended with no violation.
+A scratch timing session on the global-route database after its repair (-0.54 ns, 182 endpoints) showed the rest: ``error_update_valid`` (-0.54 ns, the C6 count and verdict) and the context state (160 endpoints, -0.38 ns), where the late relock flag still starts the state select's fan-out, with the launching flops clocked 0.4 ns after the capturing ones.
+The extraction read those paths 0.4 ns better than the global route's estimate, and the ECO closed the rest.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` in the same checkout at ``10aae57`` (8 threads) found the flow and the ECO up to date and ran the sign-off, the views and the own checks on the ECO's final database.
+The sign-off ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, record`` (about 57 minutes, most of it the kit's DRC deck and the 21 insertion faults).
+
+- setup +0.069 ns at ss (``func``), +7.13 ns in ``shift``; hold +0.056 ns at ff in both modes
+- ``core_clk`` insertion 3.15 ns and skew 0.40 ns at ss, ``rx_clk`` 2.60 ns and 0.38 ns; clock pin slew 146.7 ps; port register skew 0.26 ns
+- DRC 0, LVS clean, no router violation, antennas clean, no slew or load over its limit
+- 46,888 cells by sign-off's count against the bar of 52,500 (49,575 synthesized), 63,324 placed with taps, fill aside
+- power 168.6 mW at tt and static IR drop 0.04% (estimates, since the SRAM's views are typical only)
+- bench, coverage (98.9% and 97.9%), mutants (26 of 30, 18 of 20), gate-level bench, equivalence, crossings and all 21 insertion faults passed
+
+The views were built and read back (``READBACK PASS``), and the clock report, idle power (6.93% of full load, an estimate), floorplan check (46.7% over the L), four-state simulation and scan flush passed with their bad cases.
+runs/signoff_result.rst holds the run's table, written by ``scripts/signoff_summary.py``.

@@ -480,3 +480,23 @@ Columns that a run did not reach are empty.
      -
      - 45.3%
      -
+   * - ``.ci/run`` on a clean clone with an empty ``HOME``, 6 threads beside the second layout run, 58 minutes: function checks (coverage 98.9% and 97.9%, mutants 26 of 30 and 18 of 20), placement, floorplan check and its bad case, early sign-off, all passed
+     - ``10aae57``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 45.4%
+     -
+   * - release 1.1's second layout: late relock flag off the wide checker paths, tree-step setup repair to 0.4 ns; ``make gds`` from an empty build folder, 8 threads, 143 minutes, then ``make eco`` (two passes, 74 minutes)
+     - ``10aae57``
+     - GDS, ECO
+     - -0.07 after the tree, -0.97 at global route, -0.53 after its repair, -0.11 routed and extracted, +0.069 after the ECO
+     - -0.15 after the tree, -1.44 routed, 0 after the ECO
+     - +0.06
+     - 0
+     - 0
+     - 46.7%
+     - ``release_1_1.rst``

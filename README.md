@@ -7,22 +7,17 @@ The block is built flat in sky130hd at 10.24 ns (``core_clk``), with nine 256x32
 
 ![Layout](doc/layout.png)
 
-The picture shows the last finished layout, release 1.0 with the unreleased transmit insertion ECO (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
-It was drawn by ``make picture`` at ``1ac8492``, and release 1.1's new layout gets its own picture once it is routed.
+The picture shows release 1.1's final layout (macros blue, standard cells grey by density, pins red, the ``core_clk`` trunk and the four regional gates green).
+It was drawn from the final database of ``make signoff`` at ``10aae57`` by the steps of ``make picture``.
 
-**Status: release 1.0 is signed off (SIGNOFF PASS). Release 1.1 is not signed off: its RTL and bench pass every function check, but its first layout missed setup at global route.**
+**Status: release 1.1 is signed off (SIGNOFF PASS), and so is release 1.0.**
 
 Release 1.1 is a new layout built from ``rtl/``, which holds ``TX_INSERT`` and the mends of four defects of release 1.0 (doc/design_review.rst, Found after release 1.0).
 
-- The bench passes all twelve runs, and the four tests of the mended defects fail on the RTL before the mends (doc/verification.rst).
-- The first layout run was started at ``fb67751``, whose synthesized netlist is the same as at ``1a407f1`` and ``5093598``, which change only the constraints of ``rx_rst_n``. It used 8 threads (runs/release_1_1.rst):
-  - It placed and built the clock tree with setup at -0.18 ns after the tree.
-  - At global route it read -1.54 ns over 1,214 endpoints, with no overflow.
-  - Global-route repair was stopped at -0.69 ns (TNS -71 ns) after 3,200 passes, to give the machine to CI.
-  - The worst paths are the checker's new relock paths (context state, error popcount) and its overflow count.
-- Its placed database meets the floorplan and scan targets (``make check-floorplan``: 45.3% utilization over the L, chains of 1,048, 948 and 949, and 167 flops), and ``signoff run --early`` on it passes.
-- The 21 planted faults of the insertion logic each fail the bench on the mended RTL (``signoff run --only faults`` at ``b668921``).
-- Sign-off's ``size`` check on the synthesis of ``fb67751`` passes with 46,341 cells against the bar of 52,500 (35,000 planned).
+- ``make signoff`` at ``10aae57`` (8 threads; flow 143 minutes, ECO 74 minutes, sign-off and own checks about 75 minutes) ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, record``, and every own check and its bad case passed (runs/signoff_result.rst, runs/release_1_1.rst).
+- The flow's stages and the ECO ran in the checkout from an empty build folder; the sign-off step started once the ECO had ended.
+- The first layout run, at ``fb67751``, missed setup at global route (-0.69 ns when its repair was stopped). The second took the checker's late relock flag off the wide error and state paths (``5946664``, proven equivalent to the RTL before it in a scratch Yosys run) and gave the tree step's setup repair a margin of 0.4 ns. It read -0.53 ns after global-route repair, -0.11 ns routed and extracted, and +0.069 ns after two ECO passes.
+- The bench passes all twelve runs, and the four tests of the mended defects fail on the RTL before the mends (doc/verification.rst). The 21 planted faults of the insertion logic each fail the bench (sign-off's ``faults`` in the same run).
 
 Release 1.1 was first made as a functional ECO on release 1.0's layout. That ECO missed its own kept-slack target (+0.042 ns against +0.08 ns) and was never released (runs/eco_insert.rst).
 Its patches (``eco/``), its stage (``flow/eco_insert.mk``, ``flow/eco_insert.tcl``, ``flow/eco_cones.py``), its configuration (``signoff/wadebridge_bert_insert.toml``) and its analysis scripts (``scripts/clock_leaves.tcl``, ``scripts/leaf_fit.py``, ``scripts/reroute_split.py``) stay in the tree, outside the build and CI.
@@ -31,7 +26,7 @@ They run at ``1ac8492``.
 ## Targets
 
 Release 1.0's figures are from ``make signoff`` on a clean checkout of ``d88bd93`` (runs/signoff_result.rst at that commit), equal to those of ``64130cf``.
-Release 1.1's are from the runs named in the status above, and a figure of a stage not yet reached is left open.
+Release 1.1's are from ``make signoff`` at ``10aae57`` (runs/signoff_result.rst).
 All timing is at ss (1.60 V, 100 C) unless stated.
 Every figure that includes an SRAM path or SRAM power is an estimate, since the macro has a typical Liberty view only.
 
@@ -41,29 +36,29 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 | transmit throughput | at least 24.97 Gb/s | 25.00 Gb/s | 25.00 Gb/s |
 | request to beat | at most 7 cycles | 6 cycles | 6 cycles |
 | single-bit insertion (``TX_INSERT``) | exactly one inverted payload bit per request, outcomes as specified | as specified in every case of the ``insert`` run | none |
-| size | about 35,000 cells (sign-off bar: at most 52,500 synthesized cells), ``CHANNELS`` 12 to 24 | 46,341 cells, sign-off ``size`` passes | 45,231 |
-| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | missed: -0.18 ns after the tree, -0.69 ns when global-route repair was stopped (flow's estimate, not sign-off) | +0.087 ns |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | not reached | +0.049 ns at ff |
-| ``shift`` mode at 25 MHz | slack >= 0 | not reached | met |
-| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | not reached | met, 0.14 ns |
-| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | not reached | 3.18 ns and 0.44 ns |
-| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | not reached | 2.56 ns and 0.22 ns |
-| clock pin slew at tt | at most 150 ps | not reached | 142.8 ps |
-| slew and load | Liberty's and 1.5 ns | not reached | none over |
-| idle standard-cell power | at most 15% of full load | not reached | 6.97% (estimate) |
-| static IR drop | at most 3% per rail | not reached | 0.04% (estimate) |
-| power at tt | reported | not reached | 164.2 mW (estimate) |
-| DRC, LVS, routing, antennas | clean | not reached | clean |
-| equivalence, crossings, gate-level bench, four-state, scan flush | pass | not reached | pass |
-| scan chains | each clock's chains within one flop of each other | placed: ``core_clk`` 1,048 each, ``rx_clk`` 948 and 949 | balanced |
-| utilization over the L | 46 +/- 2% | 45.3% at placement | 45.9% |
+| size | about 35,000 cells (sign-off bar: at most 52,500 synthesized cells), ``CHANNELS`` 12 to 24 | 46,888 cells, sign-off ``size`` passes | 45,231 |
+| setup, ``func``, 0.3 ns uncertainty (ring 1.0 ns) | slack >= 0 | +0.069 ns | +0.087 ns |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | +0.056 ns at ff | +0.049 ns at ff |
+| ``shift`` mode at 25 MHz | slack >= 0 | met (setup +7.13 ns, hold +0.056 ns) | met |
+| port budgets and port register skew | receive 4.6 ns, request 4.1 ns, beat 4.6 ns, ring 20 and 18 ns | met, 0.26 ns | met, 0.14 ns |
+| ``core_clk`` insertion and skew | 3.5 ns, 0.6 ns | 3.15 ns and 0.40 ns | 3.18 ns and 0.44 ns |
+| ``rx_clk`` insertion and skew | 3.0 ns, 0.5 ns | 2.60 ns and 0.38 ns | 2.56 ns and 0.22 ns |
+| clock pin slew at tt | at most 150 ps | 146.7 ps | 142.8 ps |
+| slew and load | Liberty's and 1.5 ns | none over | none over |
+| idle standard-cell power | at most 15% of full load | 6.93% (estimate) | 6.97% (estimate) |
+| static IR drop | at most 3% per rail | 0.04% (estimate) | 0.04% (estimate) |
+| power at tt | reported | 168.6 mW (estimate) | 164.2 mW (estimate) |
+| DRC, LVS, routing, antennas | clean | clean | clean |
+| equivalence, crossings, gate-level bench, four-state, scan flush | pass | pass | pass |
+| scan chains | each clock's chains within one flop of each other | ``core_clk`` 1,048 each, ``rx_clk`` 948 and 949, ``ring_clk`` 167 | balanced |
+| utilization over the L | 46 +/- 2% | 46.7% | 45.9% |
 | die area | 7,000,000 to 7,082,000 um2 | 7,081,560 um2 (same outline and pins as release 1.0) | 7,081,560 um2 |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 (``signoff run --only lock,design,bench,coverage,mutants`` at ``03aa7c5``) | 26 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 98.9% and 97.9% (the same run) | 98.9% and 97.8% |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | 98.9% and 97.9% | 98.9% and 97.8% |
 
 ## Hand-off views
 
-``make views`` builds the views from the final database (``build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb``) into ``build/views``, and ``make views-only`` builds them from an existing layout without running the flow. The set holds the files below and is read back against flat timing. Release 1.1's views come from its layout once it is routed.
+``make views`` builds the views from the final database (``build/flow/results/sky130hd/wadebridge_bert/eco/6_final.odb``) into ``build/views``, and ``make views-only`` builds them from an existing layout without running the flow. The set holds the files below and is read back against flat timing. The views of release 1.1 were built and read back in the same ``make signoff`` run (``READBACK PASS``, ``CLOCK REPORT PASS``).
 
 | view | file |
 |---|---|
@@ -83,7 +78,7 @@ Every figure that includes an SRAM path or SRAM power is an estimate, since the 
 
 | release | content | build | status |
 |---|---|---|---|
-| 1.1 | ``TX_INSERT``, ``ID`` 0x57420101, and the mends of four defects of release 1.0, in ``rtl/`` | ``make signoff`` | not signed off: setup missed in the first layout |
+| 1.1 | ``TX_INSERT``, ``ID`` 0x57420101, and the mends of four defects of release 1.0, in ``rtl/`` | ``make signoff`` at ``10aae57`` | signed off |
 | 1.0 | the RTL frozen at ``f462a80``, layout of ``64130cf`` | ``make eco`` at ``8dda645`` | signed off |
 
 ``make signoff`` builds the layout from ``rtl/`` and its closure ECO, signs it off with ``signoff/wadebridge_bert.toml`` and runs every own check on the final database.
@@ -103,7 +98,7 @@ make ci
 ```
 
 This runs the document pointer check and its bad case, ``signoff run --only lock,design,bench,coverage,mutants``, the flow through placement with the scan chains stitched, ``make check-floorplan`` and its bad case, and ``signoff run --early`` on the placed database.
-``.ci/run`` passed on a clean clone of ``76cabbe`` with an empty ``HOME``, in 50 minutes on 14 threads, including the mutant check (26 of 30, 18 of 20) and the floorplan check and early sign-off on release 1.1's placement. The commits after it change documents and run records only.
+``.ci/run`` passed on a clean clone of ``10aae57`` with an empty ``HOME`` and ``NUM_CORES`` = 6, in 58 minutes beside a layout run, including the mutant check (26 of 30, 18 of 20) and the floorplan check and early sign-off on release 1.1's placement. The commits after it change documents and run records only.
 
 ## Build
 

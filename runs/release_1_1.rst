@@ -145,7 +145,7 @@ Sign-off
 ~~~~~~~~
 
 ``make signoff`` in the same checkout at ``10aae57`` (8 threads) found the flow and the ECO up to date and ran the sign-off, the views and the own checks on the ECO's final database.
-The sign-off ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, record`` (about 57 minutes, most of it the kit's DRC deck and the 21 insertion faults).
+The sign-off ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, record`` (about 72 minutes, most of it the kit's DRC deck and the 21 insertion faults; the whole step with views and own checks took 100 minutes).
 
 - setup +0.069 ns at ss (``func``), +7.13 ns in ``shift``; hold +0.056 ns at ff in both modes
 - ``core_clk`` insertion 3.15 ns and skew 0.40 ns at ss, ``rx_clk`` 2.60 ns and 0.38 ns; clock pin slew 146.7 ps; port register skew 0.26 ns

@@ -22,6 +22,7 @@ module config_registers #(
     output reg  [2:0]             event_read_select,
     output reg                    event_clear,
     output reg                    status_read,
+    output reg                    status_restore,
     output wire [CHANNELS*24-1:0] tx_control,
     output wire [CHANNELS*30-1:0] tx_length,
     output reg                    counter_request,
@@ -37,13 +38,14 @@ module config_registers #(
     output wire [CHANNELS-1:0]    insert_request
 );
 
-    localparam [31:0] BLOCK_ID = 32'h5742_0101;
+    localparam [31:0] BLOCK_ID = 32'h5742_0102;
 
     localparam [3:0] COMMAND_WRITE = 4'd1;
     localparam [3:0] COMMAND_READ = 4'd2;
     localparam [3:0] COMMAND_COUNTER_READ = 4'd3;
     localparam [3:0] COMMAND_COUNTER_CLEAR = 4'd4;
     localparam [3:0] COMMAND_COUNTER_RESTORE = 4'd5;   // from the ring node only
+    localparam [3:0] COMMAND_STATUS_RESTORE = 4'd6;    // from the ring node only
 
     localparam [2:0] STATE_IDLE = 3'd0;
     localparam [2:0] STATE_READ_SELECT = 3'd1;
@@ -163,6 +165,7 @@ module config_registers #(
             event_read_select <= 3'd0;
             event_clear <= 1'b0;
             status_read <= 1'b0;
+            status_restore <= 1'b0;
             counter_request <= 1'b0;
             counter_clear <= 1'b0;
             counter_restore <= 1'b0;
@@ -173,6 +176,7 @@ module config_registers #(
             command_done <= 1'b0;
             event_clear <= 1'b0;
             status_read <= 1'b0;
+            status_restore <= 1'b0;
 
             case (state)
                 STATE_IDLE: begin
@@ -207,6 +211,13 @@ module config_registers #(
                                 counter_select <= command_address[9:8];
                                 counter_stream <= command_address[7:0];
                                 state <= STATE_COUNTER;
+                            end
+                            // Sets the drop flag again after a STATUS read whose result a ring reset dropped.
+                            COMMAND_STATUS_RESTORE: begin
+                                status_restore <= 1'b1;
+                                command_done <= 1'b1;
+                                command_read_data <= 32'd0;
+                                state <= STATE_RELEASE;
                             end
                             default: begin
                                 command_done <= 1'b1;

@@ -28,8 +28,10 @@ module ring_node (
     localparam [2:0] CORE_CONFIRM = 3'd3;
     localparam [2:0] CORE_RESTORE = 3'd4;
 
+    localparam [3:0] COMMAND_READ = 4'd2;
     localparam [3:0] COMMAND_COUNTER_CLEAR = 4'd4;
     localparam [3:0] COMMAND_COUNTER_RESTORE = 4'd5;   // never posted by the ring side
+    localparam [3:0] COMMAND_STATUS_RESTORE = 4'd6;    // never posted by the ring side
 
     // Ring side
     reg  [47:0] shift_register;
@@ -186,7 +188,13 @@ module ring_node (
     end
 
     // CORE SIDE OF THE HANDSHAKE
-    wire cleared = (command_word[3:0] == COMMAND_COUNTER_CLEAR) && !command_error;
+    // Two commands change state by being read: a read and clear empties its counter, and a STATUS read that
+    // returns the drop flag set clears it. Their results are kept until the ring side's done, so that a ring
+    // reset that drops the result undoes the change.
+    wire counter_cleared = (command_word[3:0] == COMMAND_COUNTER_CLEAR) && !command_error;
+    wire status_cleared = (command_word[3:0] == COMMAND_READ) && (command_word[15:4] == 12'h001) && !command_error
+                        && command_read_data[1];
+    wire cleared = counter_cleared || status_cleared;
     wire dropped = !ring_running_core || ring_reset_noted;
 
     always @(posedge core_clock or negedge core_reset_n) begin
@@ -236,8 +244,8 @@ module ring_node (
                     end
                 end
 
-                // A ring reset seen before the ring side's done means the result of a read and clear was
-                // dropped, so a restore adds the value back. Valid stays low for at least this one cycle,
+                // A ring reset seen before the ring side's done means the result of a read and clear or of a
+                // STATUS read was dropped, so a restore adds the counter's value back or sets the drop flag again. Valid stays low for at least this one cycle,
                 // which config_registers needs to leave its release state.
                 CORE_CONFIRM: begin
                     if (dropped) begin
@@ -270,7 +278,9 @@ module ring_node (
             result_data <= command_read_data;
     end
 
-    assign command_code = (core_state == CORE_RESTORE) ? COMMAND_COUNTER_RESTORE : command_word[3:0];
+    wire [3:0] restore_code = (command_word[3:0] == COMMAND_COUNTER_CLEAR) ? COMMAND_COUNTER_RESTORE : COMMAND_STATUS_RESTORE;
+
+    assign command_code = (core_state == CORE_RESTORE) ? restore_code : command_word[3:0];
     assign command_address = command_word[15:4];
     assign command_write_data = command_word[47:16];
     assign command_pending = (core_state != CORE_IDLE) && (core_state != CORE_CONFIRM);   // no clock needed while waiting for done

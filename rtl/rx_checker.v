@@ -16,6 +16,7 @@ module rx_checker #(
     input  wire [2:0]          event_read_select,
     input  wire                event_clear,
     input  wire                status_read,
+    input  wire                status_restore,
     input  wire                clearing,
     input  wire [7:0]          clear_address,
     input  wire [31:0]         expected_read_data,
@@ -1099,7 +1100,7 @@ module rx_checker #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             fifo_dropped <= 1'b0;
-        end else if (overflow_increment != 3'd0) begin
+        end else if ((overflow_increment != 3'd0) || status_restore) begin
             fifo_dropped <= 1'b1;
         end else if (status_read) begin
             fifo_dropped <= 1'b0;

@@ -244,6 +244,7 @@ module wadebridge_bert #(
     wire [2:0]  event_read_select;
     wire        event_clear;
     wire        status_read;
+    wire        status_restore;
     wire [15:0] event_read_data;
     wire        fifo_dropped;
     wire [7:0]  clear_address;
@@ -292,6 +293,7 @@ module wadebridge_bert #(
         .event_read_select      (event_read_select),
         .event_clear            (event_clear),
         .status_read            (status_read),
+        .status_restore         (status_restore),
         .clearing               (clearing),
         .clear_address          (clear_address),
         .expected_read_data     (checker_expected_read_data),
@@ -489,6 +491,7 @@ module wadebridge_bert #(
         .event_read_select  (event_read_select),
         .event_clear        (event_clear),
         .status_read        (status_read),
+        .status_restore     (status_restore),
         .tx_control         (tx_control),
         .tx_length          (tx_length),
         .counter_request    (counter_request),

@@ -19,7 +19,7 @@ module wadebridge_bert_tb;
   localparam logic [11:0] ADDR_TX_CONTROL = 12'h200;
   localparam logic [11:0] ADDR_TX_LENGTH = 12'h300;
   localparam logic [11:0] ADDR_TX_INSERT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5742_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5742_0102;
   localparam logic [31:0] TX_LENGTH_RESET = 32'h0040_0040;
 
   localparam int REPLY_SLOTS = 7;      // request slot to reply slot, in falling edges

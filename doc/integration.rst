@@ -512,7 +512,7 @@ Sign-off status
 
 Release 1.0 is signed off: ``make signoff`` ends ``SIGNOFF PASS`` for it, and setup, hold, the port budgets and the port register skew are met in both modes at every corner.
 The worst setup slack is +0.087 ns at ss (generator frame state), the worst hold slack +0.064 ns at ff (removal +0.049 ns), the worst clock pin slew 142.8 ps at tt, and no pin is over its slew or load limit at any corner.
-Release 1.1's layout is not signed off yet, so release 1.0 is the release to integrate.
+Release 1.1 is signed off too (``make signoff`` at ``10aae57``, see `Release 1.1`_), and it is the release to integrate.
 
 Open items
 ----------

@@ -551,6 +551,7 @@ Resets
 Each reset input is released inside the block through a synchronizer of its own clock, two rising edges after the input rises.
 The core and ring resets assert asynchronously, and the receive reset acts on ``rx_clk`` edges as the table below gives.
 Transfers presented in those two cycles are ignored, and the first one taken is on the third rising edge after the release.
+A receive reset that spans at most one ``rx_clk`` edge is the exception, and its row below gives the rule.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +559,7 @@ Transfers presented in those two cycles are ignored, and the first one taken is 
    * - reset alone
      - effect
    * - ``rx_rst_n``
-     - Receive beats on the first two ``rx_clk`` rising edges after ``rx_rst_n`` falls are still taken, and from the third edge on they are ignored until the release. When the fall comes less than a setup time before an edge, the beat on the third edge may be taken too. Every beat taken is written to the FIFO and checked, and no beat is delivered twice. Frames cut short by the reset stay open until their channel's next start beat cuts them.
+     - Receive beats on the first two ``rx_clk`` rising edges after ``rx_rst_n`` falls are still taken, and from the third edge on they are ignored until the release. When the fall comes less than a setup time before an edge, the beat on the third edge may be taken too. In general, a beat is taken if ``rx_rst_n`` was 1 at the second ``rx_clk`` rising edge before the beat's own, and may or may not be taken where ``rx_rst_n`` changed within a setup time of that edge. Every beat taken is written to the FIFO and checked, and no beat is delivered twice. Frames cut short by the reset stay open until their channel's next start beat cuts them.
    * - ``core_rst_n``
      - Every register and counter of the core returns to its reset value, the FIFO is emptied on both sides, and ``tx_valid`` is 0. After the release the block clears its memories for 256 cycles, and ``STATUS`` shows ready when that ends. Receive beats are dropped until then. A ring command in flight is dropped with error = 1.
    * - ``ring_rst_n``

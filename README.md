@@ -16,7 +16,6 @@ Release 1.1 is a new layout built from ``rtl/``, which holds ``TX_INSERT`` and t
 
 - ``make signoff`` at ``10aae57`` (8 threads; flow 143 minutes, ECO 74 minutes, sign-off, views and own checks 100 minutes) ended ``SIGNOFF PASS wadebridge_bert: 30 passed; not applicable: frozen, rebuilt, levels, record``, and every own check and its bad case passed (runs/signoff_result.rst, runs/release_1_1.rst).
 - The flow's stages and the ECO ran in the checkout from an empty build folder; the sign-off step started once the ECO had ended.
-- The first layout run, at ``fb67751``, missed setup at global route (-0.69 ns when its repair was stopped). The second took the checker's late relock flag off the wide error and state paths (``5946664``, proven equivalent to the RTL before it in a scratch Yosys run) and gave the tree step's setup repair a margin of 0.4 ns. It read -0.53 ns after global-route repair, -0.11 ns routed and extracted, and +0.069 ns after two ECO passes.
 - The bench passes all twelve runs, and the four tests of the mended defects fail on the RTL before the mends (doc/verification.rst). The 21 planted faults of the insertion logic each fail the bench (sign-off's ``faults`` in the same run).
 
 Release 1.1 was first made as a functional ECO on release 1.0's layout. That ECO missed its own kept-slack target (+0.042 ns against +0.08 ns) and was never released (runs/eco_insert.rst).

@@ -1781,6 +1781,7 @@ module wadebridge_bert_tb;
     check_events();
 
     ring_reset_on_clear();
+    ring_reset_on_status_read();
   endtask
 
   // A read and clear of LOST of stream 40 posted, then a ring reset at each half cycle from 0.5 ring cycles after
@@ -1838,6 +1839,94 @@ module wadebridge_bert_tb;
       rx_model.counters[40][COUNTER_LOST] = value;
     end
     check_stream(40);
+  endtask
+
+  // Beats on channels at or above CHANNELS, back to back on a 9.0 ns rx_clk for about 300 core cycles, then 100
+  // idle cycles. The FIFO fills and drops some of them, so OVERFLOW must have grown. The model counts every beat
+  // taken as BAD_CHANNEL, which the caller reconciles with the sum of the two registers.
+  task automatic overflow_on_bad_channels(inout logic [31:0] overflow);
+    real period_before;
+    logic [31:0] value;
+    int beats;
+
+    beats = int'(300.0 * core_period / 9.0);
+    rx_hold = 1;
+    for (int n = 0; n < beats; n++) begin
+      beat_t b;
+      b = '0;
+      b.chan = 5'(channels + n % (32 - channels));
+      b.size = 6'(BEAT_BYTES);
+      for (int k = 0; k < 8; k++) b.data[32*k +: 32] = $urandom;
+      rx_queue.push_back(b);
+    end
+    period_before = rx_period;
+    rx_period = 9.0;
+    rx_guard_idle = 0;
+    rx_hold = 0;
+    while (rx_queue.size() != 0) @(negedge core_clk);
+    rx_guard_idle = 1;
+    rx_period = period_before;
+    wait_core(100);
+
+    read_register(ADDR_EVENTS + EVENT_OVERFLOW, value);
+    checks++;
+    if (value <= overflow) fail($sformatf("OVERFLOW stays at %0d after beats on a 9.0 ns rx_clk", value));
+    overflow = value;
+  endtask
+
+  // A STATUS read that finds the FIFO drop flag set, then a ring reset at each half cycle from 0.5 ring cycles
+  // after the update to 1.5 cycles before the edge that sets done, as for the read and clear above. The host never
+  // sees that result, so the next STATUS read must still show the drop.
+  task automatic ring_reset_on_status_read();
+    logic [47:0] word;
+    logic [31:0] value;
+    logic [31:0] overflow;
+    logic [31:0] bad;
+    int done_after;
+
+    check_events();
+    overflow = 0;
+
+    // done of an undisturbed STATUS read
+    overflow_on_bad_channels(overflow);
+    ring_scan({32'h0, ADDR_STATUS, CMD_READ}, 0, 1, word);
+    done_after = 0;
+    for (int k = 1; k <= 64 && done_after == 0; k++) begin
+      ring_capture = 1;
+      @(negedge ring_clk);
+      if (ring_tdo === 1'b1) done_after = k;
+    end
+    ring_capture = 0;
+    ring_scan(48'h0, 0, 0, word);
+    expect_count("flags of an undisturbed STATUS read after FIFO drops", word[3:0], 1);
+    expect_count("undisturbed STATUS read after FIFO drops", word[47:16], 3);
+    $display("bench: STATUS read done is first captured %0d ring cycles after its update", done_after);
+    checks++;
+    if (done_after < 4) fail($sformatf("STATUS read done is captured %0d ring cycles after its update", done_after));
+
+    for (int phase = 0; phase + 3 <= done_after; phase++) begin
+      overflow_on_bad_channels(overflow);
+      ring_scan({32'h0, ADDR_STATUS, CMD_READ}, 0, 1, word);
+      repeat (phase) @(negedge ring_clk);
+      ring_rst_n = 0;
+      repeat (2) @(negedge ring_clk);
+      ring_rst_n = 1;
+      repeat (4) @(negedge ring_clk);
+      read_register(ADDR_STATUS, value);
+      expect_count($sformatf("ring reset %0d.5 ring cycles after the update of a STATUS read: STATUS", phase),
+                   value, 3);
+    end
+    expect_register(ADDR_STATUS, 1);
+
+    // every beat taken in either count
+    read_register(ADDR_EVENTS + EVENT_BAD_CHANNEL, bad);
+    expect_count("BAD_CHANNEL and OVERFLOW after the beats on bad channels", bad + overflow,
+                 rx_model.events[EVENT_BAD_CHANNEL]);
+    $display("bench: %0d of %0d beats on bad channels dropped by the FIFO", overflow, bad + overflow);
+    write_register(ADDR_EVENTS + EVENT_BAD_CHANNEL, 0);
+    write_register(ADDR_EVENTS + EVENT_OVERFLOW, 0);
+    rx_model.events[EVENT_BAD_CHANNEL] = 0;
+    check_events();
   endtask
 
   // One-beat frames of one stream with consecutive sequence numbers, a beat in every rx_clk cycle, so LOST counts
@@ -3096,7 +3185,7 @@ module wadebridge_bert_tb;
 
     check_models();
 
-    limit_us = (test_name == "ring" || test_name == "relock" || test_name == "insert") ? 1800 : 900;
+    limit_us = (test_name == "ring") ? 2000 : (test_name == "relock" || test_name == "insert") ? 1800 : 900;
     fork
       begin
         #(limit_us * 1000.0);

@@ -393,3 +393,24 @@ The results of the four cases are in ``doc/verification.rst`` (Defects found aft
      - medium
      - C4 also checks such a header as relocked, from its own first 31 payload bits, and C5 takes the relocked errors and state when the verdict has failed.
      - ``relock`` (frame 3 two cycles behind frame 1's end beat, with and without an idle cycle before it)
+
+Found after release 1.1
+-----------------------
+
+Release 1.1 undid a read and clear whose result a ring reset drops, but a ``STATUS`` read has the same kind of side effect.
+We listed every command that changes state by being read, and ``STATUS`` is the only other one.
+Event counts are cleared by a write, and the other reads change nothing.
+Release 1.2 mends it with a new layout, and the bench case below fails on release 1.1's RTL (``doc/verification.rst``, Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - The FIFO has dropped beats, so ``STATUS`` bit 1 is set. A ``STATUS`` read clears the bit as the core captures the value, and ``ring_rst_n`` asserts before the read's done is set. The ring reset drops the result, and the next read shows no drop.
+     - medium
+     - A ``STATUS`` read that returns bit 1 set is kept like a read and clear until the ring side's done. If the ring reset comes first, the core posts an internal restore that sets the bit again.
+     - ``ring`` (ring reset 0.5 to 6.5 ring cycles after the update of a ``STATUS`` read with bit 1 set)

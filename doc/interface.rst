@@ -483,8 +483,8 @@ An address that is not listed, or a channel at or above ``CHANNELS``, reads 0 an
    * - 0x000
      - ``ID``
      - read
-     - 0x57420101
-     - block identity 0x5742 in bits 31:16, major version in bits 15:8 and minor version in bits 7:0 (release 1.0 reads 0x57420100)
+     - 0x57420102
+     - block identity 0x5742 in bits 31:16, major version in bits 15:8 and minor version in bits 7:0 (release 1.0 reads 0x57420100 and release 1.1 0x57420101)
    * - 0x001
      - ``STATUS``
      - read
@@ -574,7 +574,9 @@ A write that meets a ring reset inside its three cycles may or may not take effe
 A read and clear that meets a ring reset asserted before the ``ring_clk`` edge that sets its done is undone.
 The value it read is added back to the counter, which then holds what it would hold had the command never run, with every update in the meantime counted.
 A ring reset asserted one ``core_clk`` cycle (10.24 ns) or more after that edge leaves the clear, and one asserted in between may do either.
-A command posted after the ring reset is executed once the counter has been restored, which takes no longer than a counter read.
+A ``STATUS`` read that returns bit 1 set clears it, and a ring reset that meets the read in the same window sets bit 1 again, so the next ``STATUS`` read still shows the drop.
+A ``STATUS`` read that returns bit 1 clear changes nothing.
+A command posted after the ring reset is executed once the counter or the drop bit has been restored, which takes no longer than a counter read.
 
 Clearing and idle
 -----------------
@@ -587,10 +589,15 @@ A pending insertion never keeps the block from idling, since a disabled channel 
 Releases
 --------
 
-Release 1.1 adds ``TX_INSERT`` and error insertion (see Error insertion), and reads ``ID`` as 0x57420101.
+This document describes release 1.2, which reads ``ID`` as 0x57420102.
+Release 1.1 reads ``ID`` as 0x57420101 and differs from release 1.2 in one way:
+
+- A ``STATUS`` read whose result a ring reset drops leaves bit 1 cleared.
+
+Release 1.1 added ``TX_INSERT`` and error insertion (see Error insertion).
 Release 1.0 has neither: it reads ``ID`` as 0x57420100, and addresses 0x400 to 0x4FF read 0 and ignore writes, as every unlisted address does.
-Ports, frames and every other register are the same in both.
-This document describes release 1.1, and release 1.0 differs from it in four more ways:
+Ports, frames and every other register are the same in all three releases.
+Release 1.0 also differs from release 1.1 in four more ways:
 
 - A burst of more than six beats into a receive side with no channel enabled can lose its seventh beat.
 - Receive beats are ignored from the first ``rx_clk`` edge after ``rx_rst_n`` falls, a beat presented in the two cycles before the fall may be lost, and a receive reset in traffic can deliver an old beat again or lose the first beat after the release.

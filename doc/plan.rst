@@ -164,7 +164,7 @@ Vectors per channel are packed with channel *c* in slice *c*.
      - ``rx_enable[CHANNELS-1:0]``, ``threshold[15:0]``, ``event_read_select[2:0]``, ``event_clear`` (pulse, with the select)
    * - ``checker``
      - ``config_registers``
-     - ``event_read_data[15:0]`` (``MALFORMED`` to ``OVERFLOW`` by select 0 to 4), ``fifo_dropped`` (``STATUS`` bit 1, cleared by ``status_read``)
+     - ``event_read_data[15:0]`` (``MALFORMED`` to ``OVERFLOW`` by select 0 to 4), ``fifo_dropped`` (``STATUS`` bit 1, cleared by ``status_read`` and set again by ``status_restore``)
    * - ``config_registers``
      - ``counter_bank``
      - ``counter_request``, ``counter_clear``, ``counter_restore``, ``counter_select[1:0]``, ``counter_stream[7:0]``; back: ``counter_done`` (one-cycle pulse), ``counter_data[31:0]``
@@ -303,6 +303,11 @@ We undo the clear in that case rather than hold it back, since a late clear woul
 - The core takes no new command word until the restore is done, so a command posted after the ring reset waits in the ring side's command register. A core reset needs nothing, since it clears the counters.
 
 The counter thus ends as if the clear had never run, with the updates between the clear and the restore kept, and it saturates where the uncleared counter would have.
+
+A ``STATUS`` read that returns bit 1 set clears ``fifo_dropped`` in the same way, so it is kept and undone like a read and clear.
+The core waits for done after such a read too, and a dropped result makes it post the internal code 6, on which ``config_registers`` pulses ``status_restore`` and the checker sets ``fifo_dropped`` again.
+A drop in the meantime has set the flag anyway, so it ends as if the read had never run.
+No other command changes state by being read, and a write that meets a ring reset may or may not take effect, as the interface allows.
 The boundary is the first ``core_clk`` edge that samples done.
 A ring reset that clears done before that edge restores the counter, and one after it leaves the clear, so the window lasts at most one ``core_clk`` cycle after the ``ring_clk`` edge that sets done, well before a host can capture done.
 
@@ -571,8 +576,9 @@ With the same margins from die to core (10.12 um at the sides, 10.88 um at top a
 The flow builds the frozen outline from commit ``af5ebba`` on.
 Full scan, the SRAM input drivers, the ``test_mode`` buffers and the inverter trees were added after the freeze, and their cells count against the same outline, as do release 1.1's additions.
 
-Release 1.1's RTL is the one in ``rtl/``.
-It adds error insertion (commit ``a49c09d``) and mends four defects of release 1.0, each found by a bench test that fails before the mend (doc/design_review.rst, Found after release 1.0):
+Release 1.2's RTL is the one in ``rtl/``.
+It is release 1.1's with the undo of a ``STATUS`` read whose result a ring reset drops (Ring node and command handshake), and ``BLOCK_ID`` 0x57420102.
+Release 1.1 added error insertion (commit ``a49c09d``) and mends four defects of release 1.0, each found by a bench test that fails before the mend (doc/design_review.rst, Found after release 1.0):
 
 - the receive wake, so that a burst into a stopped receive side keeps its seventh beat (Elastic FIFO depth)
 - the receive reset, which reaches ``beat_valid`` in ``rx_capture`` only through a two-flop synchronizer on ``rx_clk`` (Clocks, resets and modes)

@@ -25,7 +25,7 @@ Bench runs
    * - ``fifo`` at +100 and -100 ppm
      - full rate with the guaranteed idle and no drop, then forced overflow on a fast ``rx_clk``
    * - ``ring``
-     - the register map, saturating event counts, reserved commands, an update while busy, reads and clears during counting polled with no-operations, counter reads under full traffic, a ring reset 0.5 to 10.5 ring cycles after the update of a read and clear (the counter must keep its value)
+     - the register map, saturating event counts, reserved commands, an update while busy, reads and clears during counting polled with no-operations, counter reads under full traffic, a ring reset 0.5 to 10.5 ring cycles after the update of a read and clear (the counter must keep its value), and 0.5 to 6.5 ring cycles after the update of a ``STATUS`` read that finds the FIFO drop bit set (the next read must still show it)
    * - ``resets``
      - each reset alone in mid-traffic with an access in the first cycle after it, a receive reset falling a quarter period after an edge and 100 ps before one in a beat on every cycle (beats on the first two edges after the fall taken, no beat repeated, none lost outside the window), reset values, counters and locks after a quiet core reset, the first frame of all 256 streams after a core reset
    * - ``idle``
@@ -103,10 +103,21 @@ Own checks beside sign-off
 The scan flush is zero-delay, so shift hold rests on the sign-off timing of the ``shift`` mode.
 The idle run's receive bus carries random data with ``rx_valid`` low, which ``rx_capture`` still registers, so the idle figure is higher than with a quiet bus.
 
+Release 1.2
+-----------
+
+Release 1.2's bench is ``tb/`` itself.
+It is release 1.1's bench with ``ID`` expected as 0x57420102 and one case added to the ``ring`` run for the defect of release 1.1 (``doc/design_review.rst``, Found after release 1.1).
+Each round first sends beats on channels 12 to 31 back to back on a 9.0 ns ``rx_clk`` for about 300 ``core_clk`` cycles, so the FIFO drops some and ``OVERFLOW`` must grow, then posts a ``STATUS`` read and asserts ``ring_rst_n`` for two ring cycles, from *k* + 0.5 ring cycles after the update (*k* = 0 to 6, all before the edge that sets done, since an undisturbed read's done is first captured 9 ring cycles after its update).
+The ``STATUS`` read four ring cycles after the release must give 3.
+
+With the bench of ``d7945d9`` on the RTL of ``42f8b94`` (release 1.1), with only ``BLOCK_ID`` set to 0x57420102, the ``ring`` run fails with ``STATUS`` read as 1 instead of 3 for *k* = 1 to 6, and passes for *k* = 0, where the reset comes before the core takes the command.
+On the RTL of ``d7945d9`` all twelve runs pass (``signoff run --only lock,design,bench``, 17 of 17 items), and the ``ring`` run simulates 1,764 us, for which its time-out was raised to 2,000 us.
+
 Release 1.1
 -----------
 
-Release 1.1's bench is ``tb/`` itself.
+Release 1.1's bench was ``tb/`` at ``42f8b94``.
 It is release 1.0's bench with the ``insert`` run added and ``ID`` expected as 0x57420101 (``eco/tx_insert_bench.patch``, taken in at ``a49c09d``), and with the four cases below.
 The bench's transmit model checks every valid beat, and allows a difference from the PRBS31 sequence only in the first payload bit (``tx_data[64]`` on a start beat, ``tx_data[0]`` otherwise) of the beat that the model expects to carry an insertion.
 It predicts the write edge as the seventh ``core_clk`` edge after the ``ring_clk`` edge that takes the update.

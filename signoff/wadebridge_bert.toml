@@ -54,7 +54,7 @@ reason = "ring handshake toggles and the core's ready level cross into two-flop 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.done"]
-reason = "the ring side's done level crosses into a two-flop synchronizer, read by the core only while it keeps the value of a read and clear, when done rises once and holds for a ring_clk cycle unless a ring reset clears it"
+reason = "the ring side's done level crosses into a two-flop synchronizer, read by the core only while it keeps the result of a read and clear or of a STATUS read that cleared the drop flag, when done rises once and holds for a ring_clk cycle unless a ring reset clears it"
 
 [[crossing]]
 scheme = "qualified"

@@ -186,6 +186,17 @@ step "extraction"
 figures "before"
 puts "ECO before: antenna nets [check_antennas -report_file $eco_dir/antennas_before.rpt]"
 
+# A routed database without a miss is passed on as it was read. The passes
+# below repair towards a margin, and on the layout of 3e8e5de (+0.10 ns, no
+# miss) the incremental global route of the 64 nets that they changed stopped
+# on congestion (GRT-0116).
+if {[misses] == 0 && [check_antennas] == 0} {
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+  step "no miss, unchanged copy"
+  exit
+}
+
 # REPAIR
 # Nets that the repair creates or changes get placement estimates, and every
 # other net keeps its extracted parasitics.

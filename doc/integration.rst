@@ -6,8 +6,21 @@ Each copy is an L that wraps its port's OTN mapper, which sits in the notch at t
 The block is built flat in sky130hd with nine SRAM macros inside, and signals use met1 to met4 only.
 The ports themselves are specified in ``doc/interface.rst``.
 
+Release 1.2 is a new layout of release 1.1's RTL with the mend of one defect of release 1.1 (see `Release 1.2`_).
 Release 1.1 is a new layout of the block with transmit error insertion and mends of four defects of release 1.0 (see `Release 1.1`_).
 The measured figures in `Figures of release 1.0's layout`_ are those of release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 mends one defect of release 1.1, and ``ID`` reads 0x57420102.
+In release 1.1, a ``STATUS`` read whose result a ring reset drops still clears bit 1, so the host never learns of the FIFO drop that it reported.
+Release 1.2 sets the bit again in that case (``doc/interface.rst``, Resets).
+An integrator of release 1.1 avoids the defect by asserting ``ring_rst_n`` only after a ``STATUS`` read's done status has been captured.
+Ports, registers and every other behaviour are those of release 1.1.
+
+Release 1.2 is built from ``rtl/`` by the same flow scripts, floorplan, pins and outline, so the ports, pin shapes and positions, outline, keep-outs, supplies and clock and reset scheme are unchanged.
+Placement and the clock trees are new, so a chip timed with release 1.1's views must take release 1.2's views and be timed again, and the scan chain list gives the new order.
 
 Release 1.1
 -----------

@@ -13,9 +13,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FILE_LIST=$(FILE_LIST) NUM_CORES=$(NUM_CORES)
 
 ECO_INPUTS = $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc \
-	flow/eco.tcl flow/route_setup.tcl flow/padding.tcl flow/final_setup.tcl flow/config.mk \
+	flow/eco.tcl flow/clock_leaves.tcl flow/route_setup.tcl flow/padding.tcl flow/final_setup.tcl flow/config.mk \
 	$(wildcard constraints/*.sdc) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF) \
-	$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+	$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -30,6 +31,9 @@ $(ECO_RESULTS)/inputs.sha256: FORCE
 # to make the final steps run after it.
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/inputs.sha256
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
+	ECO_INPUT=$(BASE_RESULTS)/5_route.odb ECO_DIR=$(ECO_RESULTS) SRAM_LIB=$(ECO_SRAM_LIB) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/clock_leaves.tcl > $(ECO_RESULTS)/clock_leaves.log 2>&1 \
+	  || { tail -n 20 $(ECO_RESULTS)/clock_leaves.log; exit 1; }
 	ECO_INPUT=$(BASE_RESULTS)/5_route.odb ECO_OUTPUT=$@ ECO_DIR=$(ECO_RESULTS) \
 	  SRAM_LIB=$(ECO_SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 \

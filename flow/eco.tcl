@@ -186,11 +186,27 @@ step "extraction"
 figures "before"
 puts "ECO before: antenna nets [check_antennas -report_file $eco_dir/antennas_before.rpt]"
 
+# CLOCK LEAVES
+# The drivers of clock pins over the slew limit at tt, a corner that the ECO
+# does not time, are listed by flow/clock_leaves.tcl. The first pass gives
+# each the next larger size.
+set clock_leaves {}
+set leaf_file [open $eco_dir/clock_leaves.txt]
+foreach line [split [read $leaf_file] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+    utl::error FLW 87 "Unparsed line in clock_leaves.txt: $line"
+  }
+  lappend clock_leaves $name
+}
+close $leaf_file
+puts "ECO before: clock leaves over the limit at tt [llength $clock_leaves]"
+
 # A routed database without a miss is passed on as it was read. The passes
 # below repair towards a margin, and on the layout of 3e8e5de (+0.10 ns, no
 # miss) the incremental global route of the 64 nets that they changed stopped
 # on congestion (GRT-0116).
-if {[misses] == 0 && [check_antennas] == 0} {
+if {[misses] == 0 && [check_antennas] == 0 && [llength $clock_leaves] == 0} {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
   step "no miss, unchanged copy"
@@ -277,8 +293,27 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # and buffer removal build trees from the incremental global route, which
   # has no complete route for some nets (RSZ-0074 stopped four tries), and a
   # clone once doubled the load of a weak driver beyond its limits.
+  if {$pass == 1} {
+    foreach name $clock_leaves {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 88 "Clock leaf $name is not in the database." }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sky130_fd_sc_hd__clk(inv|buf)_)(1|2|4|8)$} $master -> family kind size]} {
+        utl::error FLW 89 "Clock leaf $name is a $master, which has no larger size here."
+      }
+      set larger [[ord::get_db] findMaster $family[expr {2 * $size}]]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $larger
+      $inst setDoNotTouch $kept
+      puts "ECO: clock leaf $name from $master to [$larger getName]"
+    }
+  }
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap
+  # Setup is repaired towards the margin only in a pass that has a setup miss.
+  if {[sta::endpoint_violation_count max] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap
+  }
   repair_timing -hold -hold_margin 0.03
   foreach buffer $antenna_buffers {
     $buffer setDoNotTouch 0
@@ -348,7 +383,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # Congestion is left to the detailed router, whose violations are checked
+  # below. The incremental route starts from gcells that the detailed wires
+  # already fill, and on the layout of 3e8e5de it stopped on GRT-0116 for 64
+  # changed nets.
+  global_route -end_incremental -allow_congestion
   step "global routing"
 
   # DETAILED ROUTING
@@ -398,7 +437,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         break
       }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     puts "ECO: a pin without access point, the nets of $neighbours cells are routed again"
   }
   step "detailed routing"
@@ -438,7 +477,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       $iterm connect $net
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     detailed_route {*}$route_args
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0 || [check_antennas] > 0} {

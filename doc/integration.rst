@@ -21,6 +21,7 @@ Ports, registers and every other behaviour are those of release 1.1.
 
 Release 1.2 is built from ``rtl/`` by the same flow scripts, floorplan, pins and outline, so the ports, pin shapes and positions, outline, keep-outs, supplies and clock and reset scheme are unchanged.
 Placement and the clock trees are new, so a chip timed with release 1.1's views must take release 1.2's views and be timed again, and the scan chain list gives the new order.
+Release 1.2's signed-off layout (``make signoff`` at ``5e54cc2``) has ``core_clk`` insertion 3.18 ns and skew 0.42 ns at ss, ``rx_clk`` 2.66 ns and 0.34 ns, port register skew 0.20 ns, setup slack +0.098 ns at ss and hold slack +0.046 ns at ff, a worst clock pin slew of 145.1 ps at tt, and 168.4 mW at tt (an estimate). Its views carry its own port timing and per-region clock report.
 
 Release 1.1
 -----------
@@ -525,7 +526,8 @@ Sign-off status
 
 Release 1.0 is signed off: ``make signoff`` ends ``SIGNOFF PASS`` for it, and setup, hold, the port budgets and the port register skew are met in both modes at every corner.
 The worst setup slack is +0.087 ns at ss (generator frame state), the worst hold slack +0.064 ns at ff (removal +0.049 ns), the worst clock pin slew 142.8 ps at tt, and no pin is over its slew or load limit at any corner.
-Release 1.1 is signed off too (``make signoff`` at ``10aae57``, see `Release 1.1`_), and it is the release to integrate.
+Release 1.1 is signed off too (``make signoff`` at ``10aae57``, see `Release 1.1`_).
+Release 1.2 is signed off as well (``make signoff`` at ``5e54cc2``, see `Release 1.2`_), and it is the release to integrate.
 
 Open items
 ----------
@@ -534,4 +536,5 @@ Open items
 - The SRAM's figures rest on its typical view, derated by 10% at ss and ff.
 - The timing models carry no derates, and their early clock-to-output reads late, so the chip keeps the timing model margins on the port budgets.
 - An incremental route can break ``rx_clk``. On release 1.0's final database, with no change, the detailed router finds about 55 spacing violations of the clock tree's non-default rule that sign-off's DRC does not, reroutes those nets and leaves ``rx_clk``'s port unconnected. The closure ECO checks every net for an open and routes such a net again (runs/eco_insert.rst, The rx_clk port). The cause inside the router was not found.
-- The items of the unreleased ECO at ``1ac8492`` (30 clock nets routed again, duplicate select and decode logic) do not apply to release 1.1's new layout (runs/eco_insert.rst, Rerouted nets).
+- The items of the unreleased ECO at ``1ac8492`` (30 clock nets routed again, duplicate select and decode logic) do not apply to the new layouts of releases 1.1 and 1.2 (runs/eco_insert.rst, Rerouted nets).
+- The tree step sizes each ``core_clk`` leaf down while its clock pins stay under 0.25 ns at ss on placement wires, a limit that is only just tight enough. In release 1.2 one leaf routed to 150.4 ps at tt, and the closure ECO gave it the next larger size (runs/release_1_2.rst).

@@ -500,3 +500,23 @@ Columns that a run did not reach are empty.
      - 0
      - 46.7%
      - ``release_1_1.rst``
+   * - release 1.2: the undo of a ``STATUS`` read met by a ring reset; ``make gds`` from an empty build folder, 12 threads, 67 minutes
+     - ``3e8e5de``
+     - GDS
+     - -0.02 after the tree, -1.04 at global route, -0.34 after its repair, +0.10 routed and extracted
+     - -0.02 after the tree, 0 routed
+     - +0.05
+     - 0
+     - 0
+     - 46.6%
+     - ``release_1_2.rst``
+   * - release 1.2's clock leaf ECO: the one leaf over 150 ps at tt to ``clkinv_8``, 5 nets changed; ``make eco``, 12 threads, 13 minutes
+     - ``5e54cc2``
+     - ECO
+     - +0.098
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 46.6%
+     - ``release_1_2.rst``

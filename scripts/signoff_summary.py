@@ -55,7 +55,7 @@ def table(header, rows):
 
 
 RELEASES = [
-    ("Release 1.1", "signoff/wadebridge_bert.toml", "full", "commit.txt"),
+    ("Release 1.2", "signoff/wadebridge_bert.toml", "full", "commit.txt"),
 ]
 
 

@@ -6,19 +6,19 @@ wadebridge_bert,bench_load_start_ns,126915
 wadebridge_bert,bench_rx_gbps,24.981
 wadebridge_bert,bench_tx_gbps,25
 wadebridge_bert,bench_tx_latency_cycles,6
-wadebridge_bert,cell_area_um2,653995
+wadebridge_bert,cell_area_um2,651446
 wadebridge_bert,core_area_um2,6.96765e+06
 wadebridge_bert,die_area_um2,7.08156e+06
-wadebridge_bert,excepted_endpoints,6464
+wadebridge_bert,excepted_endpoints,6460
 wadebridge_bert,exceptions,28
-wadebridge_bert,hold_slack_ns,0.055991
+wadebridge_bert,hold_slack_ns,0.046227
 wadebridge_bert,max_delays_ns,40.478
 wadebridge_bert,period_ns,10.24
-wadebridge_bert,power_mw,168.611
-wadebridge_bert,setup_slack_ns,0.069084
-wadebridge_bert,synth_cells,49575
-wadebridge_bert,timed_endpoints,58503
-wadebridge_bert,wire_length_um,3.55767e+06
+wadebridge_bert,power_mw,168.391
+wadebridge_bert,setup_slack_ns,0.097798
+wadebridge_bert,synth_cells,49919
+wadebridge_bert,timed_endpoints,58506
+wadebridge_bert,wire_length_um,3.55842e+06
 wadebridge_bert_insert,bench_idle_end_ns,325888
 wadebridge_bert_insert,bench_idle_start_ns,295168
 wadebridge_bert_insert,bench_load_end_ns,331715

@@ -597,7 +597,7 @@ Release 1.1 reads ``ID`` as 0x57420101 and differs from release 1.2 in one way:
 Release 1.1 added ``TX_INSERT`` and error insertion (see Error insertion).
 Release 1.0 has neither: it reads ``ID`` as 0x57420100, and addresses 0x400 to 0x4FF read 0 and ignore writes, as every unlisted address does.
 Ports, frames and every other register are the same in all three releases.
-Release 1.0 also differs from release 1.1 in four more ways:
+Release 1.0 has that defect too, and differs from release 1.1 in four more ways:
 
 - A burst of more than six beats into a receive side with no channel enabled can lose its seventh beat.
 - Receive beats are ignored from the first ``rx_clk`` edge after ``rx_rst_n`` falls, a beat presented in the two cycles before the fall may be lost, and a receive reset in traffic can deliver an old beat again or lose the first beat after the release.
